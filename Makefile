@@ -1,0 +1,66 @@
+# ============================================================================
+# Makefile: build, test and sign-off targets of isiro-vse
+# ============================================================================
+
+SHELL        := /bin/bash
+PROJECT_ROOT := $(abspath .)
+CONFIG       := signoff/isiro_vse.toml
+FLOW         := $(MAKE) --no-print-directory -f flow/flow.mk
+RESULTS      := build/flow/results/asap7/isiro_vse/base
+
+.PHONY: all test model-test cases check-cases function flow-place early checks \
+        synth place route final signoff views clean
+
+all: test
+
+# ----------------------------------------------------------------------------
+# Tests run on every landing
+# ----------------------------------------------------------------------------
+
+test: model-test check-cases function flow-place early checks
+
+model-test:
+	python3 -m unittest discover -s model -v
+
+cases:
+	python3 model/generate_cases.py
+
+# The committed cases must be what the generator writes.
+check-cases:
+	rm -rf build/cases-check
+	python3 model/generate_cases.py --out build/cases-check
+	diff -r -x summary.txt tests/cases build/cases-check
+
+function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-function
+
+flow-place:
+	$(FLOW) place
+
+early:
+	signoff run $(CONFIG) --early $(RESULTS)/3_place.odb
+
+checks:
+	$(FLOW) checks
+
+# ----------------------------------------------------------------------------
+# Implementation
+# ----------------------------------------------------------------------------
+
+synth:
+	$(FLOW) synth
+
+place:
+	$(FLOW) place
+
+route:
+	$(FLOW) route
+
+final:
+	$(FLOW) final
+
+signoff: final
+	signoff run $(CONFIG)
+
+clean:
+	rm -rf build/*

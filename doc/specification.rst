@@ -1,0 +1,497 @@
+.. ============================================================================
+.. specification.rst: block specification, floorplan and clocking of isiro-vse
+.. ============================================================================
+
+=============================
+isiro-vse block specification
+=============================
+
+1 Design
+========
+
+isiro-vse is the SQ8 scoring engine of a near-memory vector search
+accelerator. It runs a greedy beam search for one query at a time over a flat
+neighbor graph held in LPDDR5X, and it owns one x32 channel through a 256-bit
+AXI4 read master. The block is one flat ASAP7 hard macro with the top module
+``isiro_vse``, signed off as a single level.
+
+A query is processed in the following order. The query loader takes 128 signed
+16-bit values from the query stream, folds each with the scale of its
+dimension into a 12-bit weight and forms the offset bias. The hop unit then
+requests the vector of the entry node, and its score seeds the beam. Each hop
+takes the best unexpanded beam entry, marks it expanded, fetches its 32
+neighbor IDs, drops the IDs already set in the visited bitmap and requests the
+vectors of the others. Vectors land in the vector buffer in any order, and the
+multiply array scores one every 4 cycles. The next hop starts when every vector
+of the current hop has retired. When no unexpanded entry remains, the beam unit
+sends its best 16 entries on the result stream.
+
+Ports, register fields and bit positions are given in the interface
+specification and are not repeated here. The main figures of the block are
+listed below.
+
+======================== ===================================================
+Parameter                Value
+======================== ===================================================
+Core clock               1.067 GHz (937.5 ps)
+Ring clock               250 MHz, asynchronous to the core clock
+Vector throughput        one 128-byte vector every 4 core cycles
+Score latency            6 cycles, limit 9
+Pass-through latency     exactly 2 core cycles
+Beam width               ``BEAM_WIDTH`` = 32, accepted from 24 to 48
+Size                     about 50,000 placed cells and seven SRAM macros
+Outline                  196 x 98 um, trial estimate set at RTL freeze
+======================== ===================================================
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The block has two clocks. They are named as below in the RTL, the SDC and the
+limits.
+
+========== ========== ============= ============== ==================================
+Port       SDC clock  Period, func  Period, shift  Serves
+========== ========== ============= ============== ==================================
+clk        core_clk   0.9375 ns     10 ns          every unit except the ring node
+ring_clk   ring_clk   4.0 ns        10 ns          ring node
+========== ========== ============= ============== ==================================
+
+The core period follows from the channel. An LPDDR5X-8533 x32 channel moves
+4 bytes per transfer at 8533 MT/s, which is 34.1 GB/s. One 32-byte AXI beat
+holds eight transfers, so the core clock is 8533 MT/s / 8 = 1.067 GHz
+(937.5 ps). At one beat a cycle the array then takes 32 B x 1.067 GHz =
+34.1 GB/s, the full rate of the channel. The ring clock is asynchronous to the
+core clock.
+
+2.2 Resets
+----------
+
+Each clock has its own active-low reset, ``rst_n`` for the core and
+``ring_rst_n`` for the ring node. Both are asynchronous inputs. Each passes a
+two-flop synchronizer (``sync_cell``) in its own domain and then acts as a
+synchronous reset. No port accepts a transfer while the logic behind it is in
+reset. Every clock gate's enable includes the synchronized reset, because a
+gated flop whose function is idle would otherwise get no edge during reset.
+
+A reset of one domain alone acts as follows. The timing of reset entry and
+release and the state after each reset are given in the interface
+specification, sections 2.1 and 7.
+
+- A core reset aborts the running query and resets the whole core clock
+  domain. The memory controller (as ARESETn) and the query and result stream
+  partners are reset with the engine, so no outstanding read, half frame or
+  half result stream survives it. The ring node keeps forwarding, and a table
+  write addressed to this engine during the reset is refused.
+- A ring reset returns the configuration registers to their reset values, so
+  no new query is accepted until the host enables the engine again. A query
+  already running completes with the configuration that it copied at its
+  start. A crossing handshake cut by either reset leaves no spurious transfer
+  on the other side.
+- The pass-through stages have no reset and no clock gate, so a reset of this
+  engine never disturbs the bus of its neighbors.
+
+2.3 Modes
+---------
+
+The block has two modes, ``func`` and ``shift``, listed below. Setup
+uncertainty is 30 ps and hold uncertainty 8 ps in both.
+
+======= =============== =============== ==========================
+Mode    core_clk        ring_clk        scan_en
+======= =============== =============== ==========================
+func    1.067 GHz       250 MHz         0
+shift   100 MHz         100 MHz         1 by case analysis
+======= =============== =============== ==========================
+
+The flow times and repairs against one SDC that leaves ``scan_en`` free. With
+``scan_en`` held at 1 the timer passes no edge through a clock gate, which
+would leave the gated flops untimed in shift mode and their chain links
+without hold repair. Only the sign-off modes hold ``scan_en`` by case
+analysis.
+
+2.4 Scan and clock gating
+-------------------------
+
+The block uses full scan with ASAP7 SDFH flops. The flops are replaced and
+stitched by the project's own odb script, because scan_replace fails on
+ASAP7. There are 17 chains, each within one clock domain. Chains 0 to 15 run
+on ``core_clk``, and chain 16 runs on ``ring_clk``.
+
+Clock gates are ICG cells behind the ``clock_gate`` wrapper, whose test enable
+is ``scan_en``. The weight register, the beam entries, the neighbor list, the
+slot table and the array stage registers are gated.
+
+3 Ports and pins
+================
+
+Every port is listed in the interface specification, section 2. The groups
+below give the edge, the clock and the functional-mode budget of each.
+Budgets are input and output delays counted from the mean clock arrival at the
+registers. The time left inside the block is the period less the budget and
+the 30 ps setup uncertainty.
+
+================== ========== ========= ===== ================ ===================
+Group              Edge       Clock     Pins  Budget           Left inside
+================== ========== ========= ===== ================ ===================
+AXI4 AR channel    south      core_clk  56    375 ps           532.5 ps
+AXI4 R channel     south      core_clk  267   375 ps           532.5 ps
+Query stream       north      core_clk  67    515 ps           392.5 ps
+Result stream      north      core_clk  67    515 ps           392.5 ps
+Ring               north      ring_clk  18    1.6 ns           2.37 ns
+Clocks and resets  north                4     asynchronous
+Scan               north      both      35    40% of period    60% less 30 ps
+Pass-through in    west       core_clk  288   470 ps           437.5 ps
+Pass-through out   east       core_clk  288   470 ps           437.5 ps
+================== ========== ========= ===== ================ ===================
+
+The south edge therefore carries 323 pins, the north edge 191 and each side
+edge 288, which is 1,090 in all. On the 196 um south edge the AXI pins lie
+0.61 um apart on average. The pass-through runs on M6, and its 288 pins on
+each side edge take 18.4 um of the 98 um edge at the M6 pitch of 64 nm. Every
+input is driven by a ``BUFx4_ASAP7_75t_L`` and every output drives 5 fF.
+
+4 Units and memories
+====================
+
+4.1 Modules
+-----------
+
+Each unit is one module with its own files. The cell counts below are
+estimates of synthesized cells at a beam width of 32.
+
+=================== ===================================================== ========================== ======
+Module              Function                                              Macros                     Cells
+=================== ===================================================== ========================== ======
+``query_loader``    query stream, weight folding, bias                    1 x ``fakeram7_256x32``    2,500
+``hop_unit``        search sequencing, neighbor list, visited bitmap,     2 x ``fakeram_256x64``     5,600
+                    AR channel, slot table
+``vector_buffer``   R-beat writes, ready queue, read scheduling           4 x ``fakeregfile_128x64`` 600
+``multiply_array``  weight register, 32 lanes, compressor tree,                                      17,000
+                    accumulator, score
+``beam_unit``       sorted beam, insertion, selection, result stream                                 9,300
+``ring_node``       ring packets, configuration registers, crossings                                 2,000
+``pass_through``    two stages of 288 flops                                                          700
+=================== ===================================================== ========================== ======
+
+The total is about 38,000 cells at synthesis and 45,000 after placement.
+SRAMs, clock gates and synchronizers sit behind wrappers (``sram_*``,
+``clock_gate``, ``sync_cell``). The project writes its own macro models,
+because the kit's fakeregfile model has the wrong ports and its fakeram models
+OR their writes.
+
+4.2 Memories
+------------
+
+The seven macros are listed below with their LEF sizes. Every macro clock pin
+loads its net with 25 fF, and a two-port macro has two of them.
+
+=========================== ===== ============== ========= =========== ===========================
+Macro                       Count Size (um)      Area      Total area  Use
+=========================== ===== ============== ========= =========== ===========================
+``fakeram7_256x32``         1     8.36 x 42.00   351 um2   351 um2     scale and offset table
+``fakeram_256x64``          2     16.72 x 42.00  702 um2   1,404 um2   visited bitmaps
+``fakeregfile_128x64``      4     8.36 x 33.60   281 um2   1,124 um2   vector buffer
+Total                       7                              2,879 um2
+=========================== ===== ============== ========= =========== ===========================
+
+The scale and offset table uses 128 of its 256 rows, one for each dimension.
+The two bitmaps hold 256 x 64 = 2^14 bits each, which sets the 14-bit hash
+index. One serves the running query while the other is cleared by 256 writes.
+The vector buffer holds one hop's 32 vectors. Each of its four macros holds one
+64-bit quarter of every 256-bit beat, and the 128 rows hold the four beats of
+the 32 slots.
+
+4.3 Beam width
+--------------
+
+``BEAM_WIDTH`` is the sizing parameter of the block. It is planned at 32 and
+accepted from 24 to 48. The beam unit grows by about 270 synthesized cells per
+entry, and the range spans about 6,500 cells. The value is set after the first
+synthesis to come nearest 50,000 placed cells, and nothing else changes with
+it. The throughput per vector does not depend on it.
+
+5 Number formats
+================
+
+The formats and widths of the arithmetic are listed below. The exact bit
+positions, the rounding rule and the result beat are given in the interface
+specification, section 4.
+
+============================ ======== ======= =========================================
+Value                        Format   Width   Derivation
+============================ ======== ======= =========================================
+query value q                signed   16
+scale s                      unsigned 16
+offset o                     signed   16
+weight w                     signed   12      sat12(rne(q x s, 20))
+code c                       unsigned 8
+product w x c                signed   20      at most 2048 x 255 = 522,240 in magnitude
+sum of 128 products          signed   27      magnitude at most 66,846,720, below 2^26
+sum of 128 q x o             signed   39      up to 128 x 2^30 = 2^37
+bias                         signed   32      sat32(rne(sum, 4))
+score before saturation      signed   33      27-bit sum plus 32-bit bias
+score                        signed   32      sat32
+============================ ======== ======= =========================================
+
+Within the score, the sum of products cannot saturate, and only the addition
+of the bias can. The weight saturates only at the positive end, for products q x s of at
+least 2047.5 x 2^20. The only roundings are in the weight and the bias, so
+every result is bit-exact against the model. A larger score is better, and of
+two equal scores the lower ID ranks higher.
+
+6 Memory access and search
+==========================
+
+Every AXI request reads 128 bytes as four 32-byte INCR beats (``axi_arlen``
+= 3), aligned to 128 bytes. The neighbor list of node n lies at
+``GRAPH_BASE`` x 256 + 128n and the vector of node n at ``VECTOR_BASE`` x 256
++ 128n, because both base registers hold address bits 39:8. A vector request
+takes the ID of its buffer slot (0 to 31), and a neighbor-list request takes
+ID 32.
+
+With whole bursts back to back (read interleaving depth 1), a hop of n vectors
+takes 4n cycles plus a fixed overhead. Returns of different IDs may come in
+any order and are still handled correctly when their beats are interleaved.
+Because a vector is scored only once its four beats have landed, a hop with
+beats returned round-robin takes up to 7n + 1 cycles. An error response
+discards that vector, or leaves that neighbor list empty, and sets the
+query's error flag.
+
+The visited bitmap is indexed by a fixed XOR hash of the 24-bit ID to 14 bits.
+Each neighbor is a read, test, set and write of one row, and the next read
+must see that write, also for two IDs on one row and for a repeated ID. The
+entry node is marked before it is requested. A hash collision drops a node,
+and the model uses the same hash. ``HOP_LIMIT`` ends a search early and flags
+the results.
+
+A hop ends when its neighbor scan is done and every vector that it issued has
+retired. A vector retires when its score reaches S5, whether the beam keeps it
+or not, or when an error response discards it. A hop that issues no vector
+ends at the end of its scan. The valid and expanded flags of the beam are
+cleared at each search start.
+
+A query frame ends at ``query_last``. A frame of any length other than 32
+beats runs no search and gets 16 result beats with the error flag set and no
+valid entry. The next query may load while results stream, but its search
+starts only after the last result beat has been accepted.
+
+7 Score pipeline
+================
+
+The multiply array takes one 32-byte beat a cycle. Lane j of beat b multiplies
+code 32b + j by its weight. Each weight is recoded into six radix-4 signed
+digits in the read cycle and registered per lane, and the sum stays in
+carry-save form until the last beat. Both methods follow "A SPT
+Treatment to the Realization of the Sign-LMS Based Adaptive Filters"
+(section III) and from the thesis on MAC-modularization of digital filters with
+redundant number arithmetic (section 3.3).
+
+The stages are listed below. The depths are estimates at SS and will be
+replaced by measured figures after the first placement.
+
+===== ====== ============================================================ ===========================
+Cycle Stage  Work                                                         Estimated depth
+===== ====== ============================================================ ===========================
+1     read   buffer read of beat b, lane weight select and recode,        240 ps SRAM access plus wire
+             capture register
+2     S1     partial products, two lanes (12 rows) compressed to 2 rows   550 ps
+3     S2     32 rows compressed to 5                                      470 ps
+4     S3     5 rows and the carry-save accumulator compressed to 2,       420 ps
+             cleared at beat 0
+5     S4     after beat 3, carry-propagate add with the bias,             500 ps
+             saturation, replicated score register
+6     S5     compare with every beam entry and insert                     520 ps
+===== ====== ============================================================ ===========================
+
+The main figures of the pipeline are derived as follows.
+
+- Throughput. A vector of 128 codes is four 32-byte beats, and the array takes
+  one beat a cycle, so it scores one vector every 4 cycles.
+- Latency. The score latency is counted from the buffer read of a vector's
+  last beat to beam insertion, with the read, capture and registered score
+  included. It is 6 cycles against a limit of 9. The next hop cannot issue
+  until the last score lands, so every cycle of latency lengthens each hop.
+  The 3 spare cycles are about 2% of a hop of 32 vectors (128 cycles).
+- Stage balance. The worst register-to-register delays of S1 to S5 must lie
+  within 140 ps of each other at SS. The estimates span 420 ps to 550 ps,
+  which is 130 ps. Compressor levels are moved between stages to hold the
+  spread.
+- Period. The deepest stage (550 ps) leaves about 357 ps of the 907.5 ps
+  between edges (the period less the setup uncertainty) for clock skew,
+  derates and wire.
+- SRAM access. The 240 ps read is the 218 ps access of the typical-only macro
+  model with the 10% derate that applies to such instances.
+
+The weight register holds 128 weights of 12 bits (1,536 flops). The loader
+writes it as a shift chain through the lanes, one weight a cycle, so no
+write-data flop fans out to 128 slots. The beat select reaches 32 lanes of
+12-bit weight multiplexers, which is 384 loads per select bit. The new score
+reaches about 96 loads at 32 beam entries and 144 at 48. Both are therefore
+replicated, each copy carrying a keep attribute so that synthesis does not
+merge it, and each sized for at most 31 functional loads because its scan
+input adds one more. That takes at least 13 copies of each select bit and 4
+copies of the score (5 at 48 entries). The fanout script runs on the
+synthesized netlist in CI and on the placed design.
+
+8 Ring node
+===========
+
+The ring node is an 8-bit daisy-chained register port on ``ring_clk``. A packet
+is seven consecutive bytes (hop count, command, four data bytes least
+significant first, status), and packets are separated by at least one idle
+cycle. The node forwards every byte one ring cycle later and has no
+back-pressure. It decrements the hop count as it forwards. The node that
+receives 0x00 executes the command, fills in the status and any read data and
+forwards 0xFF, and a node that receives 0xFF forwards it unchanged. All eight
+engines therefore carry the same netlist, and no other node executes the
+packet. The packet format, the status codes and the register map are given in
+the interface specification, section 5.
+
+A node starts a frame only after an idle cycle and executes only a complete
+frame. After its own reset it waits for an idle cycle, so a frame cut by a
+reset reaches the nodes downstream as a short frame and the ring realigns.
+Writes are posted.
+
+A packet with its idle cycle takes at least 8 ring cycles (32 ns). Loading the
+whole scale and offset table takes one ``TABLE_INDEX`` write and 128
+``TABLE_DATA`` writes, which is at least 4.1 us.
+
+The configuration registers live in the ring domain. The crossings to and from
+the core are listed below.
+
+=========================== ============== ===================================================
+Crossing                    Direction      Method
+=========================== ============== ===================================================
+``rst_n``, ``ring_rst_n``   pin to domain  two-flop synchronizer in the receiving domain
+configuration               ring to core   consistent copy taken at each query start
+table write                 ring to core   handshake, held during a query load until its last
+                                           table read, refused with BUSY when the holding
+                                           register is full
+status                      core to ring   busy, core reset, pending write and query count
+                                           mirrored for reads
+=========================== ============== ===================================================
+
+A query's load always sees an unchanging table, because a write that reaches
+the core during the load waits for the load's last table read. A write that
+the core later loses to a core reset sets a sticky status bit.
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The outline is a 2:1 rectangle, wide east to west, sized from 54% starting
+utilization. The figures below give the trial estimate, which is set at RTL
+freeze from the synthesized area. The average cell area is an assumption for a
+mix in which about one cell in five is a scan flop (0.36 um2 for SDFHx1).
+
+=================================== ==============
+Item                                Value
+=================================== ==============
+placed standard cells               50,000
+assumed average cell area           0.15 um2
+standard-cell area                  7,500 um2
+SRAM macro area                     2,879 um2
+starting utilization                54%
+core area                           19,221 um2
+aspect ratio                        2:1
+trial outline                       196 x 98 um
+=================================== ==============
+
+9.2 Regions
+-----------
+
+The regions follow the data flow. The AXI pins lie on the south edge below the
+buffer and the bitmaps, and the stream and ring pins on the north edge beside
+the loader and the beam. The regions are listed below.
+
+===================== =======================================================================
+Region                Contents
+===================== =======================================================================
+south, center         four vector-buffer SRAMs flush with the edge in two mirrored pairs,
+                      pins facing the lane columns between them, R-data pins below them
+south, west           two bitmap SRAMs flush with the edge, pins facing the hop unit between
+                      them, AR pins below
+center                multiply array above and between the buffer SRAMs, lanes in order
+                      west to east
+north, west           query pins, query loader, scale SRAM flush with the north edge
+north, center, east   ring node, clock, reset and scan pins, beam unit, result pins
+north band            pass-through on M6, 288 pins on each side edge at equal heights,
+                      stage 1 fenced within 10 um of the west edge and stage 2 within
+                      10 um of the east edge
+===================== =======================================================================
+
+Macros are placed by script at positions computed from the outline, with halos
+and channels checked on the congestion map. The bitmap SRAMs and the scale
+SRAM are each 42 um tall, so where they share a column only 14 um of the
+98 um height lies between them.
+
+The pass-through takes exactly two stages because the span is too long for one
+cycle. Each pass-through port keeps 437.5 ps inside the block, and stage 1
+within 10 um of the west edge and stage 2 within 10 um of the east edge keep
+both port paths short. The wire between the stages, about 176 um of M6, then
+has a whole cycle. The latency of 2 cycles is fixed by the timing budget of
+the neighbors. The two stages hold 576 flops.
+
+9.3 Layers and power grid
+-------------------------
+
+Signals use M1 to M7. M8 and M9 carry the chip's grid, and the block uses
+nothing above M7. The power grid uses M1 and M2 rails and straps up to M7,
+whose straps carry the block's supply pins. The SRAM supply pins on M4 are
+joined by M5 straps.
+
+Static IR drop is at most 3% per rail, with 2 mW per SRAM macro assumed
+(14 mW for the seven). It is judged with sources where the chip's M8 straps
+cross the block's M7 straps, assumed every 20 um for each rail. At that pitch
+no point of an M7 strap lies more than 10 um from a source, and each M7 strap
+meets four or five sources per rail over the 98 um height. The chip must meet
+this pitch, and the integration notes state it.
+
+9.4 Clock tree
+--------------
+
+The clock tree is built from ``clk``. Each SRAM clock pin gets a leaf buffer
+of its own after the tree, balanced to the register leaves. A leaf of 25 scan
+flops carries about 12 fF of clock pins (0.48 fF each), and a two-port macro
+adds 50 fF. A leaf shared by 25 flops and one macro reaches about 63 ps of
+slew at TT, and a mirrored pair on one leaf about 98 ps, against the 60 ps
+limit.
+
+10 Targets and their checks
+===========================
+
+Each target of the block is checked by the sign-off command or by one of the
+project's own scripts, as listed below. The planned figures are estimates
+until measured.
+
+====================================== ======================== ===================== ==========================================
+Target                                 Limit                    Planned figure        Checked by
+====================================== ======================== ===================== ==========================================
+setup at SS, 0.63 V, 100 C, 5% OCV     slack at least 0         550 ps deepest stage  ``signoff`` timing
+hold at SS and FF                      slack at least 0                               ``signoff`` timing
+clock uncertainty                      30 ps setup, 8 ps hold                         ``signoff`` timing
+port budgets                           section 3                                      ``signoff`` timing
+static IR drop                         3% per rail              2 mW per SRAM assumed ``signoff`` ir
+signal and supply layers               M1 to M7                                       ``signoff`` routing
+vector throughput                      at most 4 cycles         4 cycles              bench figure ``bench_vector_cycles``,
+                                                                                      a locked goal
+pass-through latency                   exactly 2 cycles         2 cycles              bench figure
+                                                                                      ``bench_passthrough_latency``, a locked
+                                                                                      goal
+score latency                          at most 9 cycles         6 cycles              own unit bench of the score pipeline and
+                                                                                      an RTL assertion
+score stages S1 to S5                  within 140 ps at SS      130 ps                own script on the final parasitics
+datapath fanout after placement        at most 32 cell inputs   31 plus the scan load own script, through buffers and inverters
+SLVT cells                             at most 35% of cells                           own script on the final netlist
+scan chains, four-state reset,         as specified             17 chains             own scripts
+outline and pins
+====================================== ======================== ===================== ==========================================
+
+The bench measures ``bench_vector_cycles`` from the ports alone, as the slope
+of hop time against the number of vectors, in hops whose bursts return whole
+and without gaps between beats.
