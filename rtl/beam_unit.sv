@@ -1,0 +1,256 @@
+// ============================================================================
+// beam_unit.sv: sorted beam, expansion select and result stream
+// ============================================================================
+
+module beam_unit #(
+    parameter int BEAM_WIDTH = 32
+) (
+    input  logic                                    clk,
+    input  logic                                    core_rst,
+    input  logic                                    scan_en,
+    input  logic [(BEAM_WIDTH + 5) / 6 - 1:0]       score_valid,
+    input  logic [(BEAM_WIDTH + 5) / 6 - 1:0][31:0] score_value,
+    input  logic [(BEAM_WIDTH + 5) / 6 - 1:0][23:0] score_id,
+    output logic                                    score_retire,
+    input  logic                                    beam_clear,
+    input  logic                                    expand_request,
+    output logic                                    expand_done,
+    output logic                                    expand_found,
+    output logic [23:0]                             expand_id,
+    input  logic                                    result_start,
+    input  logic                                    result_error,
+    input  logic                                    result_hop_limit,
+    output logic [63:0]                             result_data,
+    output logic                                    result_valid,
+    output logic                                    result_last,
+    input  logic                                    result_ready,
+    output logic                                    result_done,
+    output logic                                    result_busy
+);
+
+    localparam int ENTRIES_PER_COPY = 6;
+    localparam int KEY_BITS         = 56;
+    localparam int SCORE_COPIES     = (BEAM_WIDTH + 5) / 6;
+    localparam int RESULT_BEATS     = 16;
+
+    // Rank compare as a balanced tree, written out because synthesis otherwise builds a ripple chain
+    function automatic logic ranks_above(input logic [KEY_BITS-1:0] a, input logic [KEY_BITS-1:0] b);
+        logic [63:0] greater;
+        logic [63:0] equal;
+        greater = {{(64 - KEY_BITS){1'b0}}, a & ~b};
+        equal   = {{(64 - KEY_BITS){1'b1}}, ~(a ^ b)};
+        for (int span = 1; span < 64; span = span * 2) begin
+            for (int i = 0; i < 64; i = i + 2 * span) begin
+                greater[i] = greater[i + span] | (equal[i + span] & greater[i]);
+                equal[i]   = equal[i + span] & equal[i];
+            end
+        end
+        return greater[0];
+    endfunction
+
+    // ========================================================================
+    // Beam entries
+    // ========================================================================
+
+    // Entries are kept in rank order, valid entries first. Scores and IDs sit behind one clock gate per entry
+    // and carry no reset, because an invalid entry is never read out unmasked.
+    logic [31:0]           entry_score [BEAM_WIDTH];
+    logic [23:0]           entry_id [BEAM_WIDTH];
+    logic [BEAM_WIDTH-1:0] entry_valid;
+    logic [BEAM_WIDTH-1:0] entry_expanded;
+    logic [BEAM_WIDTH-1:0] new_above;
+    logic [BEAM_WIDTH-1:0] entry_write;
+    logic [BEAM_WIDTH-1:0] expand_mark;
+
+    assign score_retire = score_valid[0];
+
+    for (genvar entry = 0; entry < BEAM_WIDTH; entry++) begin : g_entry
+        localparam int COPY = entry / ENTRIES_PER_COPY;
+
+        logic        entry_clk;
+        logic [31:0] stored_score;
+        logic [23:0] stored_id;
+
+        // Rank compare
+        // Flipping the score sign bit and inverting the ID turns rank order into one unsigned compare.
+        assign new_above[entry] = ~entry_valid[entry]
+                                | ranks_above({~score_value[COPY][31], score_value[COPY][30:0], ~score_id[COPY]},
+                                              {~stored_score[31], stored_score[30:0], ~stored_id});
+        assign entry_write[entry] = score_valid[COPY] & new_above[entry];
+
+        clock_gate u_entry_gate (
+            .clk         (clk),
+            .enable      (entry_write[entry] | core_rst),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk)
+        );
+
+        // Shift down or take the new score
+        if (entry == 0) begin : g_top
+            always_ff @(posedge entry_clk) begin
+                stored_score <= score_value[COPY];
+                stored_id    <= score_id[COPY];
+            end
+        end else begin : g_lower
+            always_ff @(posedge entry_clk) begin
+                if (new_above[entry - 1]) begin
+                    stored_score <= entry_score[entry - 1];
+                    stored_id    <= entry_id[entry - 1];
+                end else begin
+                    stored_score <= score_value[COPY];
+                    stored_id    <= score_id[COPY];
+                end
+            end
+        end
+
+        assign entry_score[entry] = stored_score;
+        assign entry_id[entry]    = stored_id;
+    end
+
+    // Valid and expanded flags
+    always_ff @(posedge clk) begin
+        if (core_rst || beam_clear) begin
+            entry_valid    <= '0;
+            entry_expanded <= '0;
+        end else begin
+            for (int entry = 0; entry < BEAM_WIDTH; entry++) begin
+                if (entry_write[entry]) begin
+                    if (entry > 0 && new_above[entry - 1]) begin
+                        entry_valid[entry]    <= entry_valid[entry - 1];
+                        entry_expanded[entry] <= entry_expanded[entry - 1];
+                    end else begin
+                        entry_valid[entry]    <= 1'b1;
+                        entry_expanded[entry] <= 1'b0;
+                    end
+                end else if (expand_mark[entry]) begin
+                    entry_expanded[entry] <= 1'b1;
+                end
+            end
+        end
+    end
+
+    // ========================================================================
+    // Expansion select
+    // ========================================================================
+
+    logic                  expand_pending;
+    logic [BEAM_WIDTH-1:0] expand_candidate;
+    logic [BEAM_WIDTH-1:0] expand_first;
+    logic [BEAM_WIDTH-1:0] expand_select;
+    logic [23:0]           expand_selected_id;
+
+    assign expand_candidate = entry_valid & ~entry_expanded;
+    assign expand_first     = expand_candidate & (~expand_candidate + BEAM_WIDTH'(1));
+    assign expand_mark      = expand_pending ? expand_select : '0;
+
+    always_comb begin
+        expand_selected_id = 24'd0;
+        for (int entry = 0; entry < BEAM_WIDTH; entry++) begin
+            expand_selected_id = expand_selected_id | ({24{expand_select[entry]}} & entry_id[entry]);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (core_rst) begin
+            expand_pending <= 1'b0;
+            expand_select  <= '0;
+            expand_done    <= 1'b0;
+            expand_found   <= 1'b0;
+            expand_id      <= 24'd0;
+        end else begin
+            expand_pending <= expand_request;
+            if (expand_request) begin
+                expand_select <= expand_first;
+            end
+            expand_done <= expand_pending;
+            if (expand_pending) begin
+                expand_found <= |expand_select;
+                expand_id    <= expand_selected_id;
+            end
+        end
+    end
+
+    // ========================================================================
+    // Result stream
+    // ========================================================================
+
+    logic       flag_error;
+    logic       flag_hop_limit;
+    logic [4:0] result_count;
+    logic       result_load;
+    logic [3:0] result_entry;
+    logic [63:0] result_word;
+
+    assign result_entry = result_count[3:0];
+    assign result_load  = result_busy && !result_last && (!result_valid || result_ready);
+
+    always_comb begin
+        result_word     = 64'd0;
+        result_word[26] = flag_hop_limit;
+        result_word[25] = flag_error;
+        for (int entry = 0; entry < RESULT_BEATS; entry++) begin
+            if (result_entry == 4'(entry) && entry_valid[entry]) begin
+                result_word[63:32] = entry_score[entry];
+                result_word[24]    = 1'b1;
+                result_word[23:0]  = entry_id[entry];
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (core_rst) begin
+            result_busy    <= 1'b0;
+            result_count   <= 5'd0;
+            result_valid   <= 1'b0;
+            result_last    <= 1'b0;
+            result_data    <= 64'd0;
+            result_done    <= 1'b0;
+            flag_error     <= 1'b0;
+            flag_hop_limit <= 1'b0;
+        end else begin
+            result_done <= 1'b0;
+            if (result_start) begin
+                result_busy    <= 1'b1;
+                result_count   <= 5'd0;
+                flag_error     <= result_error;
+                flag_hop_limit <= result_hop_limit;
+            end else if (result_valid && result_ready && result_last) begin
+                result_busy  <= 1'b0;
+                result_valid <= 1'b0;
+                result_last  <= 1'b0;
+                result_done  <= 1'b1;
+            end else if (result_load) begin
+                result_data  <= result_word;
+                result_valid <= 1'b1;
+                result_last  <= result_count == 5'(RESULT_BEATS - 1);
+                result_count <= result_count + 5'd1;
+            end
+        end
+    end
+
+    // ========================================================================
+    // Handshake checks
+    // ========================================================================
+
+    always_ff @(posedge clk) begin
+        if (!core_rst) begin
+            copies_agree : assert (score_valid == {SCORE_COPIES{score_valid[0]}});
+            if (beam_clear) begin
+                clear_without_score : assert (!score_valid[0]);
+            end
+            if (expand_request || expand_pending) begin
+                expand_beam_still : assert (!score_valid[0] && !beam_clear);
+            end
+            if (expand_pending) begin
+                expand_one_request : assert (!expand_request);
+            end
+            if (result_start) begin
+                result_one_stream : assert (!result_busy);
+            end
+            if (result_busy) begin
+                result_beam_still : assert (!score_valid[0] && !beam_clear && !expand_request);
+            end
+        end
+    end
+
+endmodule

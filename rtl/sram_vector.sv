@@ -1,0 +1,28 @@
+// ============================================================================
+// sram_vector.sv: two-port vector buffer SRAM wrapper
+// ============================================================================
+
+module sram_vector (
+    input  logic        clk,
+    input  logic        write_enable,
+    input  logic [6:0]  write_address,
+    input  logic [63:0] write_data,
+    input  logic        read_enable,
+    input  logic [6:0]  read_address,
+    output logic [63:0] read_data
+);
+
+    // Both ports run on the core clock, and every write is a whole word.
+    fakeregfile_128x64 u_macro (
+        .wclk      (clk),
+        .rclk      (clk),
+        .wen_in    (write_enable),
+        .waddr_in  (write_address),
+        .wdata_in  (write_data),
+        .wmask_in  ({64{1'b1}}),
+        .ren_in    (read_enable),
+        .raddr_in  (read_address),
+        .rdata_out (read_data)
+    );
+
+endmodule
