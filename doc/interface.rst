@@ -259,11 +259,13 @@ Hop received  Action                                          Hop forwarded
 0xFF          forward, the packet has been executed           0xFF
 ============= =============================================== =====================
 
-A node starts a frame only at a valid byte that follows a cycle with
+A read takes the register's value when the command byte arrives, and the data
+bytes are replaced as they pass. A node starts a frame only at a valid byte that follows a cycle with
 ring_in_valid low. It executes a packet at its seventh byte, and only when all
 seven bytes came in consecutive cycles of one frame. Bytes after the seventh,
 up to the next idle cycle, are forwarded unchanged. A frame of fewer than seven
-bytes is forwarded as it came and executed by no node.
+bytes is executed by no node. Its hop count is changed as above, and its data
+bytes are replaced when the target's command byte is a read.
 
 After a ring reset, ring_out_valid stays low and the node drops incoming bytes
 until it has seen one cycle with ring_in_valid low. A frame that a reset cuts
@@ -289,7 +291,9 @@ Code   Name         Meaning
 0x04   BAD_ADDRESS  no register at this address, nothing written, read data 0
 ====== ============ ==========================================================================
 
-A refused write changes no register and does not advance TABLE_INDEX.
+A refused write changes no register and does not advance TABLE_INDEX. A
+TABLE_INDEX write while a table write is held is refused with BUSY too, so the
+index of a held write never changes under it.
 
 5.4 Register map
 ----------------
@@ -330,11 +334,18 @@ Bits   Name           Description
 31:16  QUERY_COUNT    result streams completed since the last core reset, modulo 2^16
 ====== ============== ================================================================
 
-STATUS reads 0x0000000A after a ring reset until the core state has been
-mirrored, which takes a few ring cycles.
+After a ring reset CORE_RESET and TABLE_PENDING are valid from the first ring
+cycle, and BUSY and QUERY_COUNT read 0 until the first mirror update, at most
+eight ring cycles later. TABLE_PENDING stays 1 while the handshake of a table
+write completes, including one posted before a ring reset. While the core is in
+reset BUSY and QUERY_COUNT read 0, and CORE_RESET stays 1 for about one ring
+round trip after the core leaves reset. TABLE_DATA writes are refused for that
+time too.
 
 Note: WRITE_LOST is set when a core reset meets a pending table write. The write
 may or may not have reached the table, so the host must write that row again.
+TABLE_INDEX then still points at that row. A write posted before a ring reset
+never sets WRITE_LOST.
 
 6 Operation
 ===========
@@ -456,7 +467,9 @@ addressed to the engine while its core is in reset gets status REFUSED.
 --------------
 
 A ring reset alone returns the registers to their reset values, so ENABLE is 0
-and no new frame is accepted until the host enables the engine again. A query
+and no new frame is accepted until the host enables the engine again. ENABLE
+reaches the core through a synchronizer, so a first beat in the first three clk
+cycles after the ring reset takes effect may still be accepted. A query
 already running completes with the configuration it copied at its first beat.
 The node's packet framing restarts as section 5.2 gives. A table write that was
 posted before the reset is either written to its row with its own data or not
