@@ -387,9 +387,10 @@ cleared. It runs as follows.
 
 A score is inserted in the beam in rank order (section 4.4). When the beam holds
 BEAM_WIDTH valid entries and the new score ranks below all of them, it is
-dropped. Otherwise the lowest entry falls out. The beam's content at the end of
+dropped. Otherwise it is inserted, and when the beam was full its lowest entry
+falls out. The beam's content at the end of
 a hop therefore does not depend on the order in which vectors return.
-BEAM_WIDTH is 32. A vector with an error response on any beat is discarded and
+BEAM_WIDTH is 24 (section 6.5). A vector with an error response on any beat is discarded and
 sets error. A neighbor list with an error response on any beat is taken as
 empty and sets error. HOP_LIMIT 0 scores only the entry node.
 
@@ -437,7 +438,10 @@ core reset.
 --------------------
 
 The beam holds BEAM_WIDTH entries of score, ID, valid and expanded flags, sorted
-in rank order. Its valid and expanded flags are cleared at each search start,
+in rank order. BEAM_WIDTH is a parameter of the RTL, accepted from 24 to 48,
+and is set to 24 in this block. The value was chosen from the cell count of the
+first synthesis and placement, which at 32 entries already lay above the
+planned 50,000 placed cells. Its valid and expanded flags are cleared at each search start,
 when a rejected frame's results are prepared, and by a core reset.
 
 6.6 Result stream

@@ -310,7 +310,7 @@ def case_workload():
         words = place_words(rng, [valid_word(other) for other in neighbors])
         case.add_node(node_id, words, torus.codes(rng, node_id))
 
-    for _ in range(7):
+    for _ in range(8):
         target = (rng.randrange(TURN), rng.randrange(TURN))
         case.queries.append(Query(rng.choice(ids), 0x0100, torus.query_values(target, case.table)))
 
@@ -602,9 +602,10 @@ def case_small_beam():
         words = [valid_word(chain[other]) for other in links[position]]
         case.add_node(node_id, place_words(rng, words), random_codes(rng))
 
-    # a beam of 33 would keep rank 33 of the wide probe, one of 31 would lose rank 32 of the narrow one
-    width_probe(case, wide[0], wide[1:33], wide[33], 32)
-    width_probe(case, narrow[0], narrow[1:33], narrow[33], 31)
+    # one entry wider would keep the wide probe's target, one narrower would lose the narrow one's
+    width = model.BEAM_WIDTH
+    width_probe(case, wide[0], wide[1:33], wide[33], width)
+    width_probe(case, narrow[0], narrow[1:33], narrow[33], width - 1)
 
     for node_id in rest:
         neighbors = random_neighbors(rng, node_id, rest, 32)
@@ -630,15 +631,15 @@ def case_small_beam():
     case.claim("hop limit 0 scores only the entry",
                not found[2].trace.hops and len(found[2].entries) == 1 and found[2].hop_limit)
     case.claim("hop limit 1 expands once, fills the beam and flags",
-               len(found[3].trace.hops) == 1 and found[3].hop_limit and len(found[3].entries) == 32)
+               len(found[3].trace.hops) == 1 and found[3].hop_limit and len(found[3].entries) == width)
     case.claim("the chain ends by itself at exactly its hop limit, without the flag",
                len(found[4].trace.hops) == 5 and not found[4].hop_limit and len(found[4].entries) == 5)
     case.claim("a list with no valid word", any(hop.valid_words == 0 for hop in found[4].trace.hops))
     case.claim("the wide probe misses its target and the narrow one finds it",
                wide[33] not in [entry.node_id for entry in found[5].entries] and
                found[6].entries[0].node_id == narrow[33])
-    case.claim("query 5 changes at beam width 33 and query 6 at width 31",
-               5 in case.width_sensitive(33) and 6 in case.width_sensitive(31))
+    case.claim("query 5 changes at one entry wider and query 6 at one entry narrower",
+               5 in case.width_sensitive(width + 1) and 6 in case.width_sensitive(width - 1))
     return case
 
 
@@ -844,9 +845,10 @@ def summary_text(case):
     for hop in all_hops(case.results):
         histogram[len(hop.vectors)] = histogram.get(len(hop.vectors), 0) + 1
     lines.append("hops by vectors issued: " + " ".join("%d:%d" % (size, histogram[size]) for size in sorted(histogram)))
-    lines.append("queries whose results change at beam width 31: %s, at 33: %s" %
-                 (" ".join(map(str, case.width_sensitive(31))) or "none",
-                  " ".join(map(str, case.width_sensitive(33))) or "none"))
+    narrower, wider = model.BEAM_WIDTH - 1, model.BEAM_WIDTH + 1
+    lines.append("queries whose results change at beam width %d: %s, at %d: %s" %
+                 (narrower, " ".join(map(str, case.width_sensitive(narrower))) or "none",
+                  wider, " ".join(map(str, case.width_sensitive(wider))) or "none"))
     lines.extend(case.notes)
     for text, holds in case.claims:
         lines.append("%s: %s" % ("holds" if holds else "MISSED", text))

@@ -2,7 +2,7 @@
 # isiro_vse_model.py: bit-exact reference model of the search engine
 # ============================================================================
 
-BEAM_WIDTH = 32
+BEAM_WIDTH = 24
 RESULT_BEATS = 16
 QUERY_BEATS = 32
 BURST_BEATS = 4

@@ -214,13 +214,14 @@ class BeamTest(unittest.TestCase):
 
     def test_full_width_beam(self):
         beam = model.Beam()
-        for node_id in range(100, 132):
+        last = 100 + model.BEAM_WIDTH - 1
+        for node_id in range(100, last + 1):
             beam.insert(0, node_id)
         self.assertTrue(beam.full())
-        self.assertEqual(beam.insert(0, 99).node_id, 131)
-        self.assertEqual(beam.insert(0, 131).node_id, 131)
+        self.assertEqual(beam.insert(0, 99).node_id, last)
+        self.assertEqual(beam.insert(0, last).node_id, last)
         self.assertEqual(beam.entries[0].node_id, 99)
-        self.assertEqual(beam.entries[31].node_id, 130)
+        self.assertEqual(beam.entries[model.BEAM_WIDTH - 1].node_id, last - 1)
 
     def test_expand_tie_takes_lower_id(self):
         beam = model.Beam()

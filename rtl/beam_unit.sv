@@ -3,7 +3,7 @@
 // ============================================================================
 
 module beam_unit #(
-    parameter int BEAM_WIDTH = 32
+    parameter int BEAM_WIDTH = 24
 ) (
     input  logic                                    clk,
     input  logic                                    core_rst,

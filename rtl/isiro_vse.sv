@@ -3,7 +3,7 @@
 // ============================================================================
 
 module isiro_vse #(
-    parameter int BEAM_WIDTH = 32
+    parameter int BEAM_WIDTH = 24
 ) (
     input  logic         clk,
     input  logic         rst_n,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module multiply_array #(
-    parameter int BEAM_WIDTH = 32
+    parameter int BEAM_WIDTH = 24
 ) (
     input  logic                                    clk,
     input  logic                                    core_rst,
