@@ -42,3 +42,20 @@ sdc  = ["constraints/isiro_vse_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/isiro_vse_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Extra benches
+# ----------------------------------------------------------------------------
+# Eight ring nodes in a chain, each engine written and read back
+[[extra_bench]]
+top       = "ring_chain_tb"
+files     = ["tb/ring_host.sv", "tb/ring_chain_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+seed=1"]
+
+# Score pipeline alone, with its latency
+[[extra_bench]]
+top       = "score_pipeline_tb"
+files     = ["tb/score_pipeline_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+seed=1", "+seed=2"]
