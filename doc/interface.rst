@@ -411,9 +411,12 @@ Returns of different IDs may come in any order, and the beats of different
 bursts may be interleaved. The memory controller must return only IDs that
 were requested and must set axi_rlast on the fourth beat of each burst. A vector
 is scored once its four beats have arrived. With whole bursts back to back
-(read interleaving depth 1) a hop of n vectors takes 4n cycles plus a fixed
-overhead. With beats interleaved round-robin it takes at most 7n + 1 cycles plus
-the same overhead.
+(read interleaving depth 1) a hop of n vectors takes 4n cycles plus an overhead
+for the neighbor-list read, the scan and the pipeline. The overhead does not
+grow with n, but it depends on the read latency and on the neighbor list: the
+scan spends one cycle on a dropped or empty word and two on a surviving
+neighbor, whose bitmap row is read and then written. With beats interleaved
+round-robin the same hop takes at most 3n + 1 cycles longer.
 
 6.4 Visited bitmap
 ------------------
