@@ -141,7 +141,38 @@ module beam_unit #(
 
     assign expand_candidate = entry_valid & ~entry_expanded;
     assign expand_first     = expand_candidate & (~expand_candidate + BEAM_WIDTH'(1));
-    assign expand_mark      = expand_pending ? expand_select : '0;
+
+    // Pending flag copies
+    // Copies 0 to 2 serve the handshake and eight bits each of the node ID, and each further copy marks six
+    // entries. Every copy carries the keep attribute, because synthesis otherwise folds an equal flop into
+    // one of them.
+    localparam int HANDSHAKE_COPIES = 3;
+
+    logic [HANDSHAKE_COPIES+SCORE_COPIES-1:0] pending_copies;
+
+    for (genvar copy = 0; copy < HANDSHAKE_COPIES + SCORE_COPIES; copy++) begin : g_pending
+        (* keep *) logic pending_copy;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (core_rst) begin
+                pending_copy <= 1'b0;
+            end else begin
+                pending_copy <= expand_request;
+            end
+        end
+
+        assign pending_copies[copy] = pending_copy;
+
+        if (copy >= HANDSHAKE_COPIES) begin : g_mark
+            localparam int LOW   = ENTRIES_PER_COPY * (copy - HANDSHAKE_COPIES);
+            localparam int WIDTH = BEAM_WIDTH - LOW < ENTRIES_PER_COPY ? BEAM_WIDTH - LOW : ENTRIES_PER_COPY;
+
+            assign expand_mark[LOW +: WIDTH] = pending_copy ? expand_select[LOW +: WIDTH] : '0;
+        end
+    end
+
+    assign expand_pending = pending_copies[0];
 
     always_comb begin
         expand_selected_id = 24'd0;
@@ -152,22 +183,32 @@ module beam_unit #(
 
     always_ff @(posedge clk) begin
         if (core_rst) begin
-            expand_pending <= 1'b0;
-            expand_select  <= '0;
-            expand_done    <= 1'b0;
-            expand_found   <= 1'b0;
-            expand_id      <= 24'd0;
+            expand_select <= '0;
+            expand_done   <= 1'b0;
+            expand_found  <= 1'b0;
         end else begin
-            expand_pending <= expand_request;
             if (expand_request) begin
                 expand_select <= expand_first;
             end
             expand_done <= expand_pending;
             if (expand_pending) begin
                 expand_found <= |expand_select;
-                expand_id    <= expand_selected_id;
             end
         end
+    end
+
+    for (genvar part = 0; part < HANDSHAKE_COPIES; part++) begin : g_expand_id
+        logic [7:0] id_part;
+
+        always_ff @(posedge clk) begin
+            if (core_rst) begin
+                id_part <= 8'd0;
+            end else if (pending_copies[part]) begin
+                id_part <= expand_selected_id[8*part +: 8];
+            end
+        end
+
+        assign expand_id[8*part +: 8] = id_part;
     end
 
     // ========================================================================

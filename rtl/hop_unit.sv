@@ -76,10 +76,11 @@ module hop_unit (
     logic        list_error;
     logic        map_select;
     logic        clear_busy;
+    logic        restart;
 
     logic        entry_pending;
     logic        pick_active;
-    logic [4:0]  pick_index;
+    logic [31:0] pick_select;
     logic [5:0]  allocated;
     logic [5:0]  filled;
     logic [5:0]  issued;
@@ -96,12 +97,12 @@ module hop_unit (
     logic [7:0]  test_row;
     logic [63:0] test_mask;
     logic        write_pending;
-    logic        bypass_select;
+    logic        bypass_next;
+    logic        map_next;
     logic [7:0]  tested_row;
     logic [63:0] tested_data;
     logic        new_valid;
     logic [4:0]  new_slot;
-    logic [23:0] new_id;
 
     // ------------------------------------------------------------------------
     // Search sequence
@@ -117,6 +118,7 @@ module hop_unit (
 
     assign list_beat_write = list_beat_valid;
     assign list_last       = list_beat_valid & list_beat_last;
+    assign restart         = search_start | list_last;
 
     always_ff @(posedge clk) begin
         if (core_rst) begin
@@ -290,38 +292,65 @@ module hop_unit (
     logic [13:0] hash_index;
     logic [63:0] map_row_0;
     logic [63:0] map_row_1;
-    logic [63:0] sram_row;
     logic [63:0] merged_row;
     logic        survivor;
 
     assign search_write    = write_pending;
     assign search_read     = hash_valid & ~write_pending;
     assign hash_advance    = ~hash_valid | search_read;
-    assign pick_word_valid = list_valid[pick_index] & ~list_error;
-    assign pick_id         = list_id[pick_index];
-    assign hash_input      = entry_pending ? cfg_entry_id : pick_id;
+    assign pick_word_valid = |(list_valid & pick_select) & ~list_error;
+
+    always_comb begin
+        pick_id = 24'd0;
+        for (int word = 0; word < 32; word++) begin
+            pick_id = pick_id | ({24{pick_select[word]}} & list_id[word]);
+        end
+    end
+
+    // Entry flag copies
+    // Copy 2 serves the control, and copies 0 and 1 select twelve bits each
+    // of the hash input. Every copy carries the keep attribute, because
+    // synthesis otherwise folds an equal flop into one of them.
+    logic [2:0] entry_copies;
+
+    for (genvar copy = 0; copy < 3; copy++) begin : g_entry
+        (* keep *) logic entry_copy;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (core_rst) begin
+                entry_copy <= 1'b0;
+            end else if (search_start) begin
+                entry_copy <= 1'b1;
+            end else if (hash_advance) begin
+                entry_copy <= 1'b0;
+            end
+        end
+
+        assign entry_copies[copy] = entry_copy;
+    end
+
+    assign entry_pending = entry_copies[2];
+
+    for (genvar half = 0; half < 2; half++) begin : g_hash_input
+        assign hash_input[12*half +: 12] = entry_copies[half] ? cfg_entry_id[12*half +: 12] : pick_id[12*half +: 12];
+    end
 
     assign hash_index[13:4] = hash_input[13:4] ^ hash_input[23:14];
     assign hash_index[3:0]  = hash_input[3:0] ^ hash_input[23:20];
 
+    // The one-hot word select rotates through all 32 words of a scan, so it
+    // is back at word 0 whenever a list arrives.
     always_ff @(posedge clk) begin
         if (core_rst) begin
-            entry_pending <= 1'b0;
-            pick_active   <= 1'b0;
-            pick_index    <= 5'd0;
+            pick_active <= 1'b0;
+            pick_select <= 32'd1;
         end else begin
-            if (search_start) begin
-                entry_pending <= 1'b1;
-            end else if (hash_advance) begin
-                entry_pending <= 1'b0;
-            end
-
             if (list_last) begin
                 pick_active <= 1'b1;
-                pick_index  <= 5'd0;
             end else if (pick_active & ~entry_pending & hash_advance) begin
-                pick_index <= pick_index + 5'd1;
-                if (pick_index == 5'd31) begin
+                pick_select <= {pick_select[30:0], pick_select[31]};
+                if (pick_select[31]) begin
                     pick_active <= 1'b0;
                 end
             end
@@ -366,17 +395,39 @@ module hop_unit (
     // misses that neighbor's write, which follows one cycle later. The tested
     // row is therefore kept for one cycle and replaces the read data when the
     // rows match. Every older write has reached the SRAM before the read.
-    assign sram_row   = map_select ? map_row_1 : map_row_0;
-    assign merged_row = bypass_select ? tested_data : sram_row;
-    assign survivor   = test_valid & (test_force | ((merged_row & test_mask) == 64'd0));
+    assign bypass_next = test_valid & search_read & (test_row == hash_row);
+    assign map_next    = search_start ? ~map_select : map_select;
+    assign survivor    = test_valid & (test_force | ((merged_row & test_mask) == 64'd0));
+
+    // One-hot row source, one copy for each 16 bits of the row
+    for (genvar slice = 0; slice < 4; slice++) begin : g_row_select
+        (* keep *) logic use_bypass;
+        (* keep *) logic use_map_0;
+        (* keep *) logic use_map_1;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (core_rst) begin
+                use_bypass <= 1'b0;
+                use_map_0  <= 1'b1;
+                use_map_1  <= 1'b0;
+            end else begin
+                use_bypass <= bypass_next;
+                use_map_0  <= ~bypass_next & ~map_next;
+                use_map_1  <= ~bypass_next & map_next;
+            end
+        end
+
+        assign merged_row[16*slice +: 16] = ({16{use_bypass}} & tested_data[16*slice +: 16])
+                                          | ({16{use_map_0}} & map_row_0[16*slice +: 16])
+                                          | ({16{use_map_1}} & map_row_1[16*slice +: 16]);
+    end
 
     always_ff @(posedge clk) begin
         if (core_rst) begin
             write_pending <= 1'b0;
-            bypass_select <= 1'b0;
         end else begin
             write_pending <= survivor;
-            bypass_select <= test_valid & search_read & (test_row == hash_row);
         end
     end
 
@@ -389,35 +440,82 @@ module hop_unit (
     // Slot table
     // ------------------------------------------------------------------------
 
+    logic [3:0]       counter_clear;
+    logic [1:0][23:0] new_id;
+
+    // Counter clear copies
+    // The counters clear one cycle after a search start or a list's last
+    // beat, because that strobe would otherwise reach every counter bit. No
+    // vector is found, issued or retired in that cycle, so the delay is not
+    // seen.
+    for (genvar copy = 0; copy < 4; copy++) begin : g_counter_clear
+        (* keep *) logic clear_copy;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (core_rst) begin
+                clear_copy <= 1'b0;
+            end else begin
+                clear_copy <= restart;
+            end
+        end
+
+        assign counter_clear[copy] = clear_copy;
+    end
+
     always_ff @(posedge clk) begin
         if (core_rst) begin
             new_valid <= 1'b0;
             new_slot  <= 5'd0;
-            new_id    <= 24'd0;
-            allocated <= 6'd0;
-            filled    <= 6'd0;
-            retired   <= 6'd0;
         end else begin
             new_valid <= survivor;
             if (survivor) begin
                 new_slot <= allocated[4:0];
-                new_id   <= test_id;
-            end
-
-            if (search_start | list_last) begin
-                allocated <= 6'd0;
-                filled    <= 6'd0;
-                retired   <= 6'd0;
-            end else begin
-                if (survivor) begin
-                    allocated <= allocated + 6'd1;
-                end
-                if (new_valid) begin
-                    filled <= filled + 6'd1;
-                end
-                retired <= retired + {5'd0, score_retire} + {5'd0, discard_retire};
             end
         end
+    end
+
+    always_ff @(posedge clk) begin
+        if (core_rst) begin
+            allocated <= 6'd0;
+            filled    <= 6'd0;
+        end else if (counter_clear[0]) begin
+            allocated <= 6'd0;
+            filled    <= 6'd0;
+        end else begin
+            if (survivor) begin
+                allocated <= allocated + 6'd1;
+            end
+            if (new_valid) begin
+                filled <= filled + 6'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (core_rst) begin
+            retired <= 6'd0;
+        end else if (counter_clear[1]) begin
+            retired <= 6'd0;
+        end else begin
+            retired <= retired + {5'd0, score_retire} + {5'd0, discard_retire};
+        end
+    end
+
+    // Node ID copies, one for each 16 slots
+    for (genvar copy = 0; copy < 2; copy++) begin : g_new_id
+        (* keep *) logic [23:0] id_copy;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (core_rst) begin
+                id_copy <= 24'd0;
+            end else if (survivor) begin
+                id_copy <= test_id;
+            end
+        end
+
+        assign new_id[copy] = id_copy;
     end
 
     for (genvar slot = 0; slot < 32; slot++) begin : g_slot
@@ -436,7 +534,7 @@ module hop_unit (
         logic [23:0] slot_id;
 
         always_ff @(posedge slot_clock) begin
-            slot_id <= new_id;
+            slot_id <= new_id[slot / 16];
         end
 
         assign slot_ids[slot] = slot_id;
@@ -449,9 +547,11 @@ module hop_unit (
     logic        request_free;
     logic        select_free;
     logic        select_valid;
-    logic        select_list;
     logic [5:0]  select_tag;
     logic [23:0] select_node;
+    logic [31:0] issue_select;
+    logic [31:0] issue_rotated;
+    logic [23:0] issue_node;
     logic [31:0] request_base;
     logic [32:0] request_line;
 
@@ -461,33 +561,82 @@ module hop_unit (
     assign list_issue   = (state == LIST_REQUEST) & select_free;
     assign vector_issue = (state == HOP) & (issued != filled) & select_free;
 
+    // The slot of the next vector is also kept one-hot, so that its ID is
+    // picked by an AND-OR tree rather than by a mux on the binary count.
+    always_comb begin
+        issue_node = 24'd0;
+        for (int slot = 0; slot < 32; slot++) begin
+            issue_node = issue_node | ({24{issue_select[slot]}} & slot_ids[slot]);
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (core_rst) begin
             select_valid <= 1'b0;
-            select_list  <= 1'b0;
             select_tag   <= 6'd0;
             select_node  <= 24'd0;
-            issued       <= 6'd0;
         end else begin
             if (list_issue | vector_issue) begin
                 select_valid <= 1'b1;
-                select_list  <= list_issue;
                 select_tag   <= list_issue ? LIST_TAG : issued;
-                select_node  <= list_issue ? list_node : slot_ids[issued[4:0]];
+                select_node  <= list_issue ? list_node : issue_node;
             end else if (request_free) begin
                 select_valid <= 1'b0;
-            end
-
-            if (search_start | list_last) begin
-                issued <= 6'd0;
-            end else if (vector_issue) begin
-                issued <= issued + 6'd1;
             end
         end
     end
 
+    always_ff @(posedge clk) begin
+        if (core_rst) begin
+            issued <= 6'd0;
+        end else if (counter_clear[1]) begin
+            issued <= 6'd0;
+        end else if (vector_issue) begin
+            issued <= issued + 6'd1;
+        end
+    end
+
+    assign issue_rotated = {issue_select[30:0], issue_select[31]};
+
+    // Each half of the slot select clears from its own copy of the strobe
+    for (genvar half = 0; half < 2; half++) begin : g_issue_select
+        localparam logic [15:0] FIRST = half == 0 ? 16'd1 : 16'd0;
+
+        logic [15:0] select_half;
+
+        always_ff @(posedge clk) begin
+            if (core_rst) begin
+                select_half <= FIRST;
+            end else if (counter_clear[2 + half]) begin
+                select_half <= FIRST;
+            end else if (vector_issue) begin
+                select_half <= issue_rotated[16*half +: 16];
+            end
+        end
+
+        assign issue_select[16*half +: 16] = select_half;
+    end
+
+    // Base select copies, eleven address bits each
+    for (genvar copy = 0; copy < 3; copy++) begin : g_select_list
+        localparam int LOW   = 11 * copy;
+        localparam int WIDTH = copy == 2 ? 10 : 11;
+
+        (* keep *) logic list_copy;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (core_rst) begin
+                list_copy <= 1'b0;
+            end else if (list_issue | vector_issue) begin
+                list_copy <= list_issue;
+            end
+        end
+
+        assign request_base[LOW +: WIDTH] = list_copy ? cfg_graph_base[LOW +: WIDTH] : cfg_vector_base[LOW +: WIDTH];
+    end
+
     // Address bits 39:7, the node index added to the base in 128-byte lines
-    assign request_base = select_list ? cfg_graph_base : cfg_vector_base;
     assign request_line = {request_base, 1'b0} + {9'd0, select_node};
 
     always_ff @(posedge clk) begin

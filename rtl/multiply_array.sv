@@ -306,7 +306,7 @@ module multiply_array #(
     // ========================================================================
 
     logic        reduce_valid;
-    logic [2:0]  reduce_first;
+    logic [4:0]  reduce_first;
     logic        reduce_last;
     logic        reduce_enable;
     logic        reduce_clk;
@@ -330,8 +330,8 @@ module multiply_array #(
         end
     end
 
-    // Three copies of the first-beat flag share the 68 accumulator selects
-    for (genvar copy = 0; copy < 3; copy++) begin : g_first
+    // Five copies of the first-beat flag share the 68 accumulator selects
+    for (genvar copy = 0; copy < 5; copy++) begin : g_first
         (* keep *) logic first_copy;
 
         (* keep *)
@@ -426,7 +426,7 @@ module multiply_array #(
             accumulate_in[i] = 34'(reduce_row[i]);
         end
         for (int bit_index = 0; bit_index < 34; bit_index++) begin
-            if (reduce_first[bit_index % 3]) begin
+            if (reduce_first[bit_index % 5]) begin
                 accumulate_in[5][bit_index] = bit_index < 32 ? bias[bit_index] : bias[31];
                 accumulate_in[6][bit_index] = OFFSET_CORRECTION[bit_index];
             end else begin

@@ -206,9 +206,6 @@ module query_loader (
     logic               capture_valid;
     logic               capture_first;
     logic               capture_last;
-    logic signed [15:0] capture_query;
-    logic        [15:0] capture_scale;
-    logic        [15:0] capture_offset;
 
     always_ff @(posedge clk) begin
         if (core_rst) begin
@@ -219,11 +216,8 @@ module query_loader (
     end
 
     always_ff @(posedge clk) begin
-        capture_first  <= read_first;
-        capture_last   <= read_last;
-        capture_query  <= read_query;
-        capture_scale  <= table_row[15:0];
-        capture_offset <= table_row[31:16];
+        capture_first <= read_first;
+        capture_last  <= read_last;
     end
 
     // Partial product rows, reduced to two by a carry-save tree
@@ -240,8 +234,6 @@ module query_loader (
         return {carry, sum};
     endfunction
 
-    logic        [32:0]       query_wide;
-    logic        [1:0][15:0]  multiplier;
     logic        [1:0][16:0][32:0] rows;
     logic        [1:0][11:0][32:0] level1;
     logic        [1:0][7:0][32:0]  level2;
@@ -254,23 +246,72 @@ module query_loader (
     logic                     tree_last;
     logic        [1:0][1:0][32:0]  tree_rows;
 
-    assign query_wide    = {{17{capture_query[15]}}, capture_query};
-    assign multiplier[0] = capture_scale;
-    assign multiplier[1] = capture_offset;
-
     // Product 0 is q x s with s unsigned. Product 1 is q x o with o signed,
-    // so its top row is subtracted as the inverted row plus one.
+    // so its top row is subtracted as the inverted value plus one, both
+    // shifted by 15. The value and the scale or offset are captured as
+    // several copies, so that each copy feeds only a part of the rows: each
+    // value copy eight rows, and each scale or offset copy the columns of
+    // value bits 7:0 or 15:8. The top row is not compressed before the
+    // second level, so a third copy of its multiplier bit takes value bits
+    // 7:4.
     for (genvar product = 0; product < 2; product++) begin : g_product
+        logic [1:0][32:0] query_low;
+        logic [1:0][32:0] query_high;
+        logic [1:0][15:0] multiplier;
+        logic             multiplier_top;
+        logic [32:0]      top_low;
+
+        // Value copies, one for rows 0 to 7 and one for rows 8 to 15
+        for (genvar half = 0; half < 2; half++) begin : g_query
+            (* keep *) logic [15:0] query_copy;
+
+            (* keep *)
+            always_ff @(posedge clk) begin
+                query_copy <= read_query;
+            end
+
+            assign query_low[half]  = {25'd0, query_copy[7:0]};
+            assign query_high[half] = {{17{query_copy[15]}}, query_copy[15:8], 8'd0};
+        end
+
+        // Scale or offset copies, one for each half of the value bits
+        for (genvar half = 0; half < 2; half++) begin : g_multiplier
+            (* keep *) logic [15:0] multiplier_copy;
+
+            (* keep *)
+            always_ff @(posedge clk) begin
+                multiplier_copy <= table_row[16 * product +: 16];
+            end
+
+            assign multiplier[half] = multiplier_copy;
+        end
+
+        (* keep *) logic top_copy;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            top_copy <= table_row[16 * product + 15];
+        end
+
+        assign multiplier_top = top_copy;
+
         for (genvar bit_index = 0; bit_index < 15; bit_index++) begin : g_row
-            assign rows[product][bit_index] = multiplier[product][bit_index] ? (query_wide << bit_index) : 33'd0;
+            assign rows[product][bit_index] = (multiplier[0][bit_index] ? (query_low[bit_index / 8] << bit_index) : 33'd0)
+                                            | (multiplier[1][bit_index] ? (query_high[bit_index / 8] << bit_index) : 33'd0);
         end
 
         if (product == 0) begin : g_unsigned
-            assign rows[product][15] = multiplier[product][15] ? (query_wide << 15) : 33'd0;
+            assign top_low           = query_low[1] << 15;
+            assign rows[product][15] = (multiplier[0][15] ? (top_low & 33'h0_0007_8000) : 33'd0)
+                                     | (multiplier_top ? (top_low & 33'h0_0078_0000) : 33'd0)
+                                     | (multiplier[1][15] ? (query_high[1] << 15) : 33'd0);
             assign rows[product][16] = 33'd0;
         end else begin : g_signed
-            assign rows[product][15] = multiplier[product][15] ? ~(query_wide << 15) : 33'd0;
-            assign rows[product][16] = {32'd0, multiplier[product][15]};
+            assign top_low           = (query_low[1] ^ 33'h0_0000_00FF) << 15;
+            assign rows[product][15] = (multiplier[0][15] ? (top_low & 33'h0_0007_8000) : 33'd0)
+                                     | (multiplier_top ? (top_low & 33'h0_0078_0000) : 33'd0)
+                                     | (multiplier[1][15] ? ((query_high[1] ^ 33'h1_FFFF_FF00) << 15) : 33'd0);
+            assign rows[product][16] = {17'd0, multiplier[0][15], 15'd0};
         end
 
         for (genvar group = 0; group < 5; group++) begin : g_level1
@@ -314,22 +355,36 @@ module query_loader (
     end
 
     // Full products
+    // The valid and first-product flags are registered as five copies, one
+    // for each eight bits of the bias sum. Copy 0 also drives the control.
     logic               product_valid;
-    logic               product_first;
+    logic [4:0]         product_valid_copies;
+    logic [4:0]         product_first_copies;
     logic               product_last;
     logic signed [32:0] weight_product;
     logic signed [32:0] bias_product;
 
-    always_ff @(posedge clk) begin
-        if (core_rst) begin
-            product_valid <= 1'b0;
-        end else begin
-            product_valid <= tree_valid;
+    for (genvar copy = 0; copy < 5; copy++) begin : g_product_flag
+        (* keep *) logic valid_copy;
+        (* keep *) logic first_copy;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (core_rst) begin
+                valid_copy <= 1'b0;
+            end else begin
+                valid_copy <= tree_valid;
+            end
+            first_copy <= tree_first;
         end
+
+        assign product_valid_copies[copy] = valid_copy;
+        assign product_first_copies[copy] = first_copy;
     end
 
+    assign product_valid = product_valid_copies[0];
+
     always_ff @(posedge clk) begin
-        product_first  <= tree_first;
         product_last   <= tree_last;
         weight_product <= tree_rows[0][0] + tree_rows[0][1];
         bias_product   <= tree_rows[1][0] + tree_rows[1][1];
@@ -384,13 +439,15 @@ module query_loader (
     // The sum reaches +2^37 when every value and offset is -32768, so the
     // accumulator carries 39 bits.
     logic signed [38:0] bias_sum;
+    logic signed [38:0] bias_next;
     logic signed [38:0] bias_product_wide;
     logic               sum_last;
     logic signed [35:0] bias_floor;
     logic signed [35:0] bias_increment;
     logic               bias_round_up;
-    logic               bias_round_valid;
+    logic [1:0]         bias_round_valid;
     logic signed [35:0] bias_rounded;
+    logic        [31:0] bias_saturated;
 
     assign bias_product_wide = {{6{bias_product[32]}}, bias_product};
 
@@ -402,12 +459,23 @@ module query_loader (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (product_valid & product_first) begin
-            bias_sum <= bias_product_wide;
-        end else if (product_valid) begin
-            bias_sum <= bias_sum + bias_product_wide;
+    assign bias_next = bias_sum + bias_product_wide;
+
+    for (genvar slice = 0; slice < 5; slice++) begin : g_sum_slice
+        localparam int LOW   = 8 * slice;
+        localparam int WIDTH = slice == 4 ? 7 : 8;
+
+        logic [WIDTH-1:0] sum_part;
+
+        always_ff @(posedge clk) begin
+            if (product_valid_copies[slice] & product_first_copies[slice]) begin
+                sum_part <= bias_product_wide[LOW +: WIDTH];
+            end else if (product_valid_copies[slice]) begin
+                sum_part <= bias_next[LOW +: WIDTH];
+            end
         end
+
+        assign bias_sum[LOW +: WIDTH] = sum_part;
     end
 
     // Bias rounding, 4 fraction bits dropped
@@ -416,32 +484,47 @@ module query_loader (
     assign bias_increment = {35'd0, bias_round_up};
 
     always_ff @(posedge clk) begin
-        if (core_rst) begin
-            bias_round_valid <= 1'b0;
-        end else begin
-            bias_round_valid <= sum_last;
-        end
-    end
-
-    always_ff @(posedge clk) begin
         bias_rounded <= bias_floor + bias_increment;
     end
 
     // Bias saturation
-    always_ff @(posedge clk) begin
-        if (core_rst) begin
-            bias <= 32'd0;
-        end else if (bias_round_valid) begin
-            if (bias_rounded > BIAS_MAX) begin
-                bias <= BIAS_MAX[31:0];
-            end else if (bias_rounded < BIAS_MIN) begin
-                bias <= BIAS_MIN[31:0];
-            end else begin
-                bias <= bias_rounded[31:0];
-            end
+    always_comb begin
+        if (bias_rounded > BIAS_MAX) begin
+            bias_saturated = BIAS_MAX[31:0];
+        end else if (bias_rounded < BIAS_MIN) begin
+            bias_saturated = BIAS_MIN[31:0];
+        end else begin
+            bias_saturated = bias_rounded[31:0];
         end
     end
 
-    assign pipeline_empty = ~table_read & ~read_valid & ~capture_valid & ~tree_valid & ~product_valid & ~round_valid & ~weight_shift & ~sum_last & ~bias_round_valid;
+    // Valid copies, one for each half of the bias register
+    for (genvar half = 0; half < 2; half++) begin : g_bias_half
+        (* keep *) logic round_valid_copy;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (core_rst) begin
+                round_valid_copy <= 1'b0;
+            end else begin
+                round_valid_copy <= sum_last;
+            end
+        end
+
+        logic [15:0] bias_part;
+
+        always_ff @(posedge clk) begin
+            if (core_rst) begin
+                bias_part <= 16'd0;
+            end else if (round_valid_copy) begin
+                bias_part <= bias_saturated[16*half +: 16];
+            end
+        end
+
+        assign bias_round_valid[half] = round_valid_copy;
+        assign bias[16*half +: 16]    = bias_part;
+    end
+
+    assign pipeline_empty = ~table_read & ~read_valid & ~capture_valid & ~tree_valid & ~product_valid & ~round_valid & ~weight_shift & ~sum_last & ~bias_round_valid[0];
 
 endmodule
