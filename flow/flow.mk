@@ -1,0 +1,85 @@
+# ============================================================================
+# flow.mk: make targets for the implementation flow
+# ============================================================================
+
+FLOW_DIR     := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
+FLOW_HOME    ?= /opt/orfs/flow
+
+FLOW_WORK ?= $(PROJECT_ROOT)/build/flow
+NUM_CORES ?= 8
+
+# The platform sets its own list, so the full list is passed on the command
+# line. DFFHQx4 has no scan twin, and SDF and ICG cells enter only by script.
+DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+       DESIGN_CONFIG=$(FLOW_DIR)config.mk \
+       WORK_HOME=$(FLOW_WORK) \
+       NUM_CORES=$(NUM_CORES) \
+       DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+       $(FLOW_ARGS)
+
+RESULTS = $(FLOW_WORK)/results/asap7/isiro_vse/base
+REPORTS = $(FLOW_WORK)/reports/asap7/isiro_vse/base
+LOGS    = $(FLOW_WORK)/logs/asap7/isiro_vse/base
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+.PHONY: synth floorplan place cts route final
+synth:
+	$(ORFS) synth
+floorplan:
+	$(ORFS) floorplan
+place:
+	$(ORFS) place
+cts:
+	$(ORFS) cts
+route:
+	$(ORFS) route
+final:
+	$(ORFS) finish
+
+# Rerun one stage and let the later ones follow from it, for example
+# make -f flow/flow.mk redo-floorplan place
+redo-%:
+	$(ORFS) clean_$* $*
+
+# Run one stage from the saved database of the one before, whatever has
+# changed upstream, for example make -f flow/flow.mk stage-cts
+stage-%:
+	$(ORFS) do-$*
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+SYNTH_DB  ?= $(RESULTS)/1_synth.odb
+PLACED_DB ?= $(RESULTS)/3_place.odb
+PLACED_SDC ?= $(RESULTS)/3_place.sdc
+TIMED_DB  ?= $(PLACED_DB)
+TIMED_SDC ?= $(PLACED_SDC)
+
+OPENROAD_CHECK = FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads 4 -exit
+
+.PHONY: checks check-fanout-synth check-fanout check-slvt check-stage-balance check-floorplan review-place
+checks: check-fanout-synth check-fanout check-slvt check-stage-balance check-floorplan
+
+check-fanout-synth:
+	DESIGN_FILE=$(SYNTH_DB) $(OPENROAD_CHECK) $(PROJECT_ROOT)/scripts/check_fanout.tcl
+check-fanout:
+	DESIGN_FILE=$(PLACED_DB) $(OPENROAD_CHECK) $(PROJECT_ROOT)/scripts/check_fanout.tcl
+check-slvt:
+	DESIGN_FILE=$(PLACED_DB) $(OPENROAD_CHECK) $(PROJECT_ROOT)/scripts/check_slvt.tcl
+check-stage-balance:
+	DATABASE=$(TIMED_DB) SDC=$(TIMED_SDC) $(OPENROAD_CHECK) $(PROJECT_ROOT)/scripts/check_stage_balance.tcl
+check-floorplan:
+	DESIGN_FILE=$(PLACED_DB) $(OPENROAD_CHECK) -python $(PROJECT_ROOT)/scripts/check_floorplan.py
+
+# Worst paths, congestion map and pictures of the placed design
+review-place:
+	DATABASE=$(PLACED_DB) SDC=$(PLACED_SDC) REVIEW_DIR=$(FLOW_WORK)/review/place \
+	  QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_splash -no_settings -threads 4 -gui $(FLOW_DIR)review.tcl

@@ -1,0 +1,110 @@
+# ============================================================================
+# scan_stitch.tcl: scan chains stitched by placed location
+# ============================================================================
+
+# Chains 0 to 15 take the core_clk flops in 16 vertical strips of equal
+# count from west to east, and chain 16 takes the ring_clk flops. Each chain
+# runs south along the west half of its strip and back north along the east
+# half, so both its ends lie near the scan pins on the north edge. SDFH has
+# only QN, so every link inverts.
+
+set block [ord::get_db_block]
+
+proc flop_x {inst} {
+  return [lindex [$inst getLocation] 0]
+}
+
+proc flop_y {inst} {
+  return [lindex [$inst getLocation] 1]
+}
+
+proc by_x {a b} {
+  return [expr {[flop_x $a] - [flop_x $b]}]
+}
+
+proc by_y {a b} {
+  return [expr {[flop_y $a] - [flop_y $b]}]
+}
+
+# Order one strip as a loop that starts and ends at its north end.
+proc order_strip {flops} {
+  set flops [lsort -command by_x $flops]
+  set half [expr {[llength $flops] / 2}]
+  set west [lsort -decreasing -command by_y [lrange $flops 0 [expr {$half - 1}]]]
+  set east [lsort -increasing -command by_y [lrange $flops $half end]]
+  set chain [concat $west $east]
+
+  # A chain must not end on the first stage of a synchronizer, whose output
+  # may feed only its second stage in functional mode.
+  if {[string match "*sync*stage1*" [[lindex $chain end] getName]]} {
+    set chain [concat [lrange $chain 0 end-2] [lindex $chain end] [lindex $chain end-1]]
+  }
+  return $chain
+}
+
+proc stitch_chain {index flops} {
+  set block [ord::get_db_block]
+  set scan_in [$block findBTerm "scan_in\[$index\]"]
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+
+  set input_net [$scan_in getNet]
+  if {$input_net eq "NULL"} {
+    set input_net [odb::dbNet_create $block "scan_in\[$index\]"]
+    $scan_in connect $input_net
+  }
+
+  set previous $input_net
+  foreach flop $flops {
+    [$flop findITerm SI] connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+
+  # The output port was tied low until now: move it to the last QN and drop
+  # the tie cell if nothing else uses it.
+  set tied_net [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $previous
+  if {$tied_net ne "NULL" && [llength [$tied_net getBTerms]] == 0} {
+    set loads 0
+    foreach iterm [$tied_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      foreach iterm [$tied_net getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $tied_net
+    }
+  }
+  utl::info FLW 911 "Chain $index stitched through [llength $flops] flops."
+}
+
+proc scan_flops {clock} {
+  set flops {}
+  foreach cell [get_cells -filter "ref_name =~ SDFH*" [all_registers -clock $clock -cells]] {
+    lappend flops [sta::sta_to_db_inst $cell]
+  }
+  return $flops
+}
+
+# ----------------------------------------------------------------------------
+# core_clk chains
+# ----------------------------------------------------------------------------
+
+set core_flops [lsort -command by_x [scan_flops core_clk]]
+set strip_count 16
+set total [llength $core_flops]
+
+for {set chain 0} {$chain < $strip_count} {incr chain} {
+  set first [expr {$chain * $total / $strip_count}]
+  set last [expr {($chain + 1) * $total / $strip_count - 1}]
+  stitch_chain $chain [order_strip [lrange $core_flops $first $last]]
+}
+
+# ----------------------------------------------------------------------------
+# ring_clk chain
+# ----------------------------------------------------------------------------
+
+stitch_chain 16 [order_strip [scan_flops ring_clk]]

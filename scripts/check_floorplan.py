@@ -1,0 +1,353 @@
+# ============================================================================
+# check_floorplan.py: outline, macros, pins, fences, layers and chains
+# ============================================================================
+
+# Usage: DESIGN_FILE=design.odb openroad -python -exit check_floorplan.py
+# Holds a floorplanned or placed database and the flow settings to the plan.
+
+import os
+import re
+import sys
+
+import odb
+
+PROJECT_ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+
+HALO_UM = 2.0
+FLUSH_UM = 0.1
+FENCE_DEPTH_UM = 10.0
+UTILIZATION_LIMIT = 70.0
+TOP_LAYER = "M7"
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+
+NORTH_PORTS = r"^(query_|result_|ring_|clk$|rst_n$|scan_)"
+SOUTH_PORTS = r"^axi_"
+WEST_PORTS = r"^pass_in\["
+EAST_PORTS = r"^pass_out\["
+
+failures = []
+
+
+def cannot_run(message):
+    print(f"cannot run: {message}")
+    print("FAIL")
+    sys.exit(2)
+
+
+def fail(message):
+    failures.append(message)
+    print(f"  fail: {message}")
+
+
+def load():
+    path = os.environ.get("DESIGN_FILE", "")
+    if not path or not os.path.exists(path):
+        cannot_run(f"missing database '{path}'")
+    db = odb.dbDatabase.create()
+    db = odb.read_db(db, path)
+    if db is None or db.getChip() is None:
+        cannot_run(f"{path} holds no design")
+    return db, db.getChip().getBlock()
+
+
+def flow_settings():
+    path = os.path.join(PROJECT_ROOT, "flow", "config.mk")
+    if not os.path.exists(path):
+        cannot_run(f"missing {path}")
+    settings = {}
+    with open(path) as stream:
+        for line in stream:
+            match = re.match(r"^export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+db, block = load()
+settings = flow_settings()
+um = block.getDbUnitsPerMicron()
+die = block.getDieArea()
+core = block.getCoreArea()
+insts = list(block.getInsts())
+macros = [inst for inst in insts if inst.getMaster().isBlock()]
+cells = [inst for inst in insts if not inst.getMaster().isBlock()]
+
+# ----------------------------------------------------------------------------
+# Outline and settings
+# ----------------------------------------------------------------------------
+
+print("Outline")
+width = die.dx() / um
+height = die.dy() / um
+print(f"  die {width:.2f} x {height:.2f} um")
+if abs(width / height - 2.0) > 0.02:
+    fail(f"outline {width:.2f} x {height:.2f} um is not a 2:1 rectangle")
+if settings.get("MAX_ROUTING_LAYER") != TOP_LAYER:
+    fail(f"MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')}, not {TOP_LAYER}")
+for key in ("MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y"):
+    if float(settings.get(key, "0")) < HALO_UM:
+        fail(f"{key} is below the {HALO_UM} um halo")
+
+# ----------------------------------------------------------------------------
+# Utilization
+# ----------------------------------------------------------------------------
+
+print("Utilization")
+core_area = core.dx() * core.dy()
+macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in macros)
+cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells
+                if not inst.getMaster().isFiller())
+utilization = 100.0 * (cell_area + macro_area) / core_area
+print(f"  cells, taps and macros {utilization:.1f}% of the core, macros {100.0 * macro_area / core_area:.1f}%")
+if utilization > UTILIZATION_LIMIT:
+    fail(f"utilization {utilization:.1f}% is above {UTILIZATION_LIMIT}%")
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+print("Macros")
+expected = {
+    "fakeregfile_128x64": (["R0", "MY", "R0", "MY"], "south"),
+    "fakeram_256x64": (["MY", "R0"], "south"),
+    "fakeram7_256x32": (["MY"], "north"),
+}
+for master_name, (orientations, edge) in expected.items():
+    found = sorted((inst for inst in macros if inst.getMaster().getName() == master_name),
+                   key=lambda inst: inst.getName())
+    if len(found) != len(orientations):
+        fail(f"{len(found)} instances of {master_name}, expected {len(orientations)}")
+        continue
+    for inst, orientation in zip(found, orientations):
+        box = inst.getBBox()
+        print(f"  {inst.getName()}  {inst.getOrient()}  ({box.xMin() / um:.3f}, {box.yMin() / um:.3f})")
+        if inst.getOrient() != orientation:
+            fail(f"{inst.getName()} is {inst.getOrient()}, expected {orientation}")
+        if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
+            fail(f"{inst.getName()} is not fixed ({inst.getPlacementStatus()})")
+        if not (box.xMin() >= core.xMin() and box.xMax() <= core.xMax()
+                and box.yMin() >= core.yMin() and box.yMax() <= core.yMax()):
+            fail(f"{inst.getName()} leaves the core")
+        gap = (box.yMin() - core.yMin()) if edge == "south" else (core.yMax() - box.yMax())
+        if gap > FLUSH_UM * um:
+            fail(f"{inst.getName()} stands {gap / um:.3f} um off the {edge} edge")
+
+for index, first in enumerate(macros):
+    for second in macros[index + 1:]:
+        a = first.getBBox()
+        b = second.getBBox()
+        if a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax():
+            fail(f"{first.getName()} overlaps {second.getName()}")
+
+# Keep-outs: no standard cell inside a halo around a macro
+halo = int(HALO_UM * um)
+intruders = 0
+for macro in macros:
+    box = macro.getBBox()
+    for inst in cells:
+        if inst.getPlacementStatus() == "NONE" or inst.getPlacementStatus() == "UNPLACED":
+            continue
+        cell = inst.getBBox()
+        if (cell.xMin() < box.xMax() + halo and box.xMin() - halo < cell.xMax()
+                and cell.yMin() < box.yMax() + halo and box.yMin() - halo < cell.yMax()):
+            intruders += 1
+            if intruders <= 5:
+                fail(f"{inst.getName()} lies within {HALO_UM} um of {macro.getName()}")
+print(f"  {len(macros)} macros, {intruders} cells inside their keep-outs")
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+print("Pins")
+side_counts = {"north": 0, "south": 0, "west": 0, "east": 0}
+heights = {}
+for bterm in block.getBTerms():
+    name = bterm.getName()
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    pins = list(bterm.getBPins())
+    if not pins:
+        fail(f"port {name} has no pin")
+        continue
+    box = pins[0].getBBox()
+    if box.yMax() >= die.yMax():
+        side = "north"
+    elif box.yMin() <= die.yMin():
+        side = "south"
+    elif box.xMin() <= die.xMin():
+        side = "west"
+    elif box.xMax() >= die.xMax():
+        side = "east"
+    else:
+        fail(f"port {name} is not on the die edge")
+        continue
+    side_counts[side] += 1
+    wanted = ("north" if re.match(NORTH_PORTS, name) else "south" if re.match(SOUTH_PORTS, name)
+              else "west" if re.match(WEST_PORTS, name) else "east" if re.match(EAST_PORTS, name) else None)
+    if wanted != side:
+        fail(f"port {name} is on the {side} edge, expected {wanted}")
+    for shape in pins[0].getBoxes():
+        layer = shape.getTechLayer().getName()
+        if LAYER_ORDER.index(layer) > LAYER_ORDER.index(TOP_LAYER):
+            fail(f"port {name} is on {layer}")
+    match = re.match(r"^pass_(in|out)\[(\d+)\]$", name)
+    if match:
+        heights.setdefault(int(match.group(2)), {})[match.group(1)] = (box.yMin() + box.yMax()) // 2
+print("  " + ", ".join(f"{side} {count}" for side, count in side_counts.items()))
+for bit in range(288):
+    pair = heights.get(bit, {})
+    if pair.get("in") is None or pair.get("out") is None or pair["in"] != pair["out"]:
+        fail(f"pass_in[{bit}] and pass_out[{bit}] are not at one height")
+
+# ----------------------------------------------------------------------------
+# Pass-through fences
+# ----------------------------------------------------------------------------
+
+print("Fences")
+fences = {"pass_stage1": "west", "pass_stage2": "east"}
+for name, side in fences.items():
+    region = block.findRegion(name)
+    if region is None:
+        fail(f"region {name} is missing")
+        continue
+    boxes = list(region.getBoundaries())
+    members = [inst for group in region.getGroups() for inst in group.getInsts()]
+    print(f"  {name}: {len(members)} registers, {region.getRegionType()}")
+    if len(members) != 288:
+        fail(f"{name} holds {len(members)} registers, expected 288")
+    for box in boxes:
+        if side == "west" and box.xMax() - die.xMin() > FENCE_DEPTH_UM * um:
+            fail(f"{name} reaches {(box.xMax() - die.xMin()) / um:.2f} um from the west edge")
+        if side == "east" and die.xMax() - box.xMin() > FENCE_DEPTH_UM * um:
+            fail(f"{name} reaches {(die.xMax() - box.xMin()) / um:.2f} um from the east edge")
+    for inst in members:
+        if inst.getPlacementStatus() in ("NONE", "UNPLACED"):
+            continue
+        cell = inst.getBBox()
+        if side == "west" and cell.xMax() - die.xMin() > FENCE_DEPTH_UM * um:
+            fail(f"{inst.getName()} lies beyond {FENCE_DEPTH_UM} um of the west edge")
+        if side == "east" and die.xMax() - cell.xMin() > FENCE_DEPTH_UM * um:
+            fail(f"{inst.getName()} lies beyond {FENCE_DEPTH_UM} um of the east edge")
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+print("Layers")
+highest = "M1"
+for net in block.getNets():
+    for swire in net.getSWires():
+        for shape in swire.getWires():
+            layer = shape.getTechLayer().getName() if not shape.isVia() else None
+            if layer and LAYER_ORDER.index(layer) > LAYER_ORDER.index(highest):
+                highest = layer
+    wire = net.getWire()
+    if wire is not None:
+        for shape in wire.getGeometry(False) if hasattr(wire, "getGeometry") else []:
+            pass
+        decoder = odb.dbWireDecoder()
+        decoder.begin(wire)
+        while True:
+            opcode = decoder.next()
+            if opcode == odb.dbWireDecoder.END_DECODE:
+                break
+            layer = decoder.getLayer()
+            if layer is not None and layer.getName() in LAYER_ORDER:
+                if LAYER_ORDER.index(layer.getName()) > LAYER_ORDER.index(highest):
+                    highest = layer.getName()
+print(f"  highest layer used {highest}")
+if LAYER_ORDER.index(highest) > LAYER_ORDER.index(TOP_LAYER):
+    fail(f"wires on {highest}, above {TOP_LAYER}")
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+print("Scan chains")
+REPEATER = re.compile(r"^(BUF|INV|HB[0-9]|CKINV|CKBUF)")
+flops = [inst for inst in cells if inst.getMaster().getName().startswith("SDFH")]
+stitched = [flop for flop in flops if flop.findITerm("SI").getNet() is not None]
+
+
+def clock_root(flop):
+    net = flop.findITerm("CLK").getNet()
+    for _ in range(64):
+        if net is None:
+            return None
+        for bterm in net.getBTerms():
+            return bterm.getName()
+        driver = next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+        if driver is None:
+            return None
+        inst = driver.getInst()
+        source = inst.findITerm("CLK") or inst.findITerm("A")
+        net = source.getNet() if source is not None else None
+    return None
+
+
+def next_loads(net):
+    found = []
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        if REPEATER.match(inst.getMaster().getName()):
+            output = next(t for t in inst.getITerms() if t.isOutputSignal())
+            if output.getNet() is not None:
+                found.extend(next_loads(output.getNet()))
+        else:
+            found.append(iterm)
+    return found
+
+
+def reaches_port(net, port):
+    if any(bterm.getName() == port for bterm in net.getBTerms()):
+        return True
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        if iterm.isInputSignal() and REPEATER.match(inst.getMaster().getName()):
+            output = next(t for t in inst.getITerms() if t.isOutputSignal())
+            if output.getNet() is not None and reaches_port(output.getNet(), port):
+                return True
+    return False
+
+
+if not stitched:
+    print(f"  {len(flops)} scan flops, no chain stitched yet")
+elif len(stitched) != len(flops):
+    fail(f"{len(flops) - len(stitched)} of {len(flops)} scan flops have no scan input")
+else:
+    on_chain = set()
+    for chain in range(17):
+        port = block.findBTerm(f"scan_in[{chain}]")
+        net = port.getNet() if port is not None else None
+        if net is None:
+            fail(f"scan_in[{chain}] drives nothing")
+            continue
+        length = 0
+        domains = set()
+        while True:
+            scan_inputs = [iterm for iterm in next_loads(net)
+                           if iterm.getMTerm().getName() == "SI" and iterm.getInst().getName() not in on_chain]
+            if len(scan_inputs) != 1:
+                break
+            flop = scan_inputs[0].getInst()
+            on_chain.add(flop.getName())
+            domains.add(clock_root(flop))
+            length += 1
+            net = flop.findITerm("QN").getNet()
+        if not reaches_port(net, f"scan_out[{chain}]"):
+            fail(f"chain {chain} ends after {length} flops without reaching scan_out[{chain}]")
+        wanted = {"ring_clk"} if chain == 16 else {"clk"}
+        if domains != wanted:
+            fail(f"chain {chain} crosses clock roots {sorted(str(d) for d in domains)}")
+        print(f"  chain {chain:2d}: {length} flops")
+    if len(on_chain) != len(flops):
+        fail(f"{len(flops) - len(on_chain)} scan flops lie on no chain")
+
+if failures:
+    print(f"{len(failures)} failures")
+    print("FAIL")
+    sys.exit(1)
+print("PASS")
