@@ -10,7 +10,7 @@ patience = 4
 # Built files
 # ----------------------------------------------------------------------------
 [files]
-synth = "build/flow/results/asap7/isiro_vse/base/1_synth.v"
+synth = "build/flow/results/asap7/isiro_vse/base/1_2_yosys.v"
 odb   = "build/flow/results/asap7/isiro_vse/base/6_final.odb"
 gds   = "build/flow/results/asap7/isiro_vse/base/6_final.gds"
 
