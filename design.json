@@ -53,7 +53,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +case=workload +position=2",
-      "+test=search +case=basic,high_ids +order=shuffle +position=5 +seed=2",
+      "+test=search +case=basic,high_ids,id_ties +order=shuffle +position=5 +seed=2 +slow_ring_ns=100",
       "+test=search +case=basic,errors +order=interleave +position=0 +seed=3",
       "+test=search +case=collisions,ties,saturation +order=shuffle +stall=1 +position=7 +seed=4",
       "+test=search +case=errors,frames,small_beam +order=shuffle +stall=1 +position=3 +seed=5",
@@ -62,7 +62,7 @@
       "+test=ring_reset +case=basic +position=6 +seed=8",
       "+test=registers +case=basic +position=3 +seed=9",
       "+test=core_reset +case=errors +position=0 +seed=10",
-      "+test=search +case=small_beam,frames,ties +order=fifo +latency=2 +stall=1 +position=6 +seed=11",
+      "+test=search +case=small_beam,frames,ties,id_ties +order=fifo +latency=2 +stall=1 +position=6 +seed=11",
       "+test=search +case=saturation,high_ids,collisions +order=interleave +position=4 +seed=12"
     ]
   },

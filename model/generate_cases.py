@@ -808,6 +808,56 @@ def case_high_ids():
 
 
 # ----------------------------------------------------------------------------
+# Case: id_ties
+# ----------------------------------------------------------------------------
+
+def tie_values(rng):
+    """Query values that fold to weight 0 under any scale, so every node
+    scores the bias alone and the beam ranks by node ID."""
+    return [rng.randint(-7, 7) for _ in range(128)]
+
+
+def case_id_ties():
+    case = Case("id_ties", 1111, 0x0020_0000, 0x00A0_0000)
+    rng = case.random
+
+    # Offsets of every bit length, so that pairs of IDs first differ at every bit.
+    # Each node lists one private node of a lower ID (bit 23 clear), which
+    # enters the results once its owner is expanded.
+    def offset(rng):
+        return rng.getrandbits(rng.randint(0, 23))
+
+    owners = [0x800000 | node_id for node_id in distinct_ids(rng, 512, offset)]
+    private = distinct_ids(rng, 512, offset)
+    for node_id, low in zip(owners, private):
+        neighbors = random_neighbors(rng, node_id, owners, 31) + [low]
+        rng.shuffle(neighbors)
+        case.add_node(node_id, [valid_word(other) for other in neighbors], random_codes(rng))
+    for low in private:
+        case.add_node(low, place_words(rng, []), random_codes(rng))
+
+    case.table = random_table(rng)
+    for hop_limit in (4, 7, 10, 13, 16, 19, 22, 25, 28, 31, 34, 37, 40, 43, 46, 60):
+        case.queries.append(Query(rng.choice(owners), hop_limit, tie_values(rng)))
+
+    results = case.evaluate()
+    found = searches(results)
+    case.claim("every weight folds to 0 and the bias is not 0",
+               all(not any(result.weights) and result.bias != 0 for result in results))
+    case.claim("every query scores all its nodes equal",
+               all(len(set(search.trace.scores)) == 1 for search in found))
+    case.claim("results in ID order with 16 valid entries",
+               all(len(search.entries) >= 16 and
+                   [entry.node_id for entry in search.entries] == sorted(entry.node_id for entry in search.entries)
+                   for search in found))
+    case.claim("the hop limit stops some searches and others end by themselves",
+               any(search.hop_limit for search in found) and not all(search.hop_limit for search in found))
+    case.claim("private nodes reach the results", all(
+        any(entry.node_id < 0x800000 for entry in search.entries[:16]) for search in found))
+    return case
+
+
+# ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
 
@@ -905,7 +955,7 @@ def check_format(case):
 
 
 CASE_BUILDERS = [case_basic, case_workload, case_collisions, case_ties, case_saturation,
-                 case_small_beam, case_errors, case_frames, case_table_writes, case_high_ids]
+                 case_small_beam, case_errors, case_frames, case_table_writes, case_high_ids, case_id_ties]
 
 
 def main():

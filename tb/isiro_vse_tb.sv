@@ -20,6 +20,7 @@ module isiro_vse_tb;
     int    timeout_us = 400;
     real   period_ns = 0.9375;
     real   ring_period_ns = 4.0;
+    real   slow_ring_period_ns = 0.0;
 
     // A non-blocking assignment in a task runs as a blocking one here,
     // so resets are driven shortly after the edge instead.
@@ -1370,7 +1371,13 @@ module isiro_vse_tb;
         return_order = (order_name == "shuffle") ? ORDER_SHUFFLE : ORDER_FIFO;
         foreach (case_names[i]) begin
             load_case(case_names[i]);
+            ring_period_ns = 4.0;
             configure_case(1);
+
+            // A slow ring clock makes the configuration copy outlast the frame
+            // load, so a search that starts before its copy arrives is seen.
+            if (slow_ring_period_ns > 0.0)
+                ring_period_ns = slow_ring_period_ns;
             if (order_name == "interleave") begin
                 // Every good query twice: whole bursts, then interleaved beats
                 hop_measure = 1;
@@ -1741,12 +1748,13 @@ module isiro_vse_tb;
         void'($value$plusargs("position=%d", position));
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("latency=%d", latency));
+        void'($value$plusargs("slow_ring_ns=%f", slow_ring_period_ns));
         random_state = random_state ^ {32'(seed), 32'(seed) * 32'h2545_f491};
         if (random_state == 0)
             random_state = 64'h1;
         split_cases();
-        $display("test %s, cases %s, order %s, stall %0d, engine index %0d, seed %0d, clk %0.4f ns", test_name,
-                 case_list, order_name, stall, position, seed, period_ns);
+        $display("test %s, cases %s, order %s, stall %0d, engine index %0d, seed %0d, clk %0.4f ns, slow ring %0.1f ns",
+                 test_name, case_list, order_name, stall, position, seed, period_ns, slow_ring_period_ns);
         if (position < 0 || position >= RING_NODES || case_names.size() == 0)
             abort("bad options");
 
