@@ -57,23 +57,6 @@ module multiply_array #(
         return {~negative, magnitude ^ {9{negative}}};
     endfunction
 
-    // Parallel-prefix add, written out because synthesis otherwise builds a ripple carry
-    function automatic logic [33:0] prefix_add(input logic [33:0] a, input logic [33:0] b);
-        logic [33:0] propagate;
-        logic [33:0] group_generate;
-        logic [33:0] group_propagate;
-        propagate       = a ^ b;
-        group_generate  = a & b;
-        group_propagate = propagate;
-        for (int span = 1; span < 34; span = span * 2) begin
-            for (int i = 33; i >= span; i--) begin
-                group_generate[i]  = group_generate[i] | (group_propagate[i] & group_generate[i - span]);
-                group_propagate[i] = group_propagate[i] & group_propagate[i - span];
-            end
-        end
-        return propagate ^ {group_generate[32:0], 1'b0};
-    endfunction
-
     // Three rows to two, as {carry, sum}
     function automatic logic [67:0] compress(input logic [33:0] a, input logic [33:0] b, input logic [33:0] c);
         logic [33:0] sum;
@@ -397,13 +380,20 @@ module multiply_array #(
     // S3: carry-save accumulator
     // ========================================================================
 
-    // Beat 0 replaces the accumulator with the bias and the offset correction. The accumulator is 34 bits
-    // wide and wraps, which is exact because the final sum fits 34 signed bits.
+    // Beat 0 replaces the accumulator with the bias and the offset correction. The accumulator is 33 bits
+    // wide and wraps, which is exact because the sum of products fits 27 bits and the bias 32, so the
+    // total fits 33 signed bits.
     logic        accumulate_done;
     logic        accumulate_enable;
     logic        accumulate_clk;
-    logic [33:0] accumulate_sum;
-    logic [33:0] accumulate_carry;
+    logic [32:0] accumulate_sum;
+    logic [32:0] accumulate_carry;
+    logic [7:0]  accumulate_carry_out;
+    logic [7:0]  accumulate_carry_through;
+    logic [31:0] next_generate;
+    logic [31:0] next_through;
+    logic [7:0]  next_carry_out;
+    logic [7:0]  next_carry_through;
     logic [33:0] accumulate_in [7];
     logic [33:0] accumulate_level1 [5];
     logic [33:0] accumulate_level2 [4];
@@ -425,7 +415,9 @@ module multiply_array #(
         for (int i = 0; i < 5; i++) begin
             accumulate_in[i] = 34'(reduce_row[i]);
         end
-        for (int bit_index = 0; bit_index < 34; bit_index++) begin
+        accumulate_in[5] = '0;
+        accumulate_in[6] = '0;
+        for (int bit_index = 0; bit_index < 33; bit_index++) begin
             if (reduce_first[bit_index % 5]) begin
                 accumulate_in[5][bit_index] = bit_index < 32 ? bias[bit_index] : bias[31];
                 accumulate_in[6][bit_index] = OFFSET_CORRECTION[bit_index];
@@ -448,6 +440,24 @@ module multiply_array #(
             compress(accumulate_level3[0], accumulate_level3[1], accumulate_level3[2]);
     end
 
+    // Block carries of the final add
+    // The first levels of the S4 add run here, where the stage has room. Each 4-bit block of the new
+    // accumulator pair gets the carry that it generates and the term that passes a carry through it.
+    // They are registered at every beat and used after the last one.
+    always_comb begin
+        next_generate = accumulate_level4[0][31:0] & accumulate_level4[1][31:0];
+        next_through  = accumulate_level4[0][31:0] | accumulate_level4[1][31:0];
+        for (int block = 0; block < 8; block++) begin
+            next_carry_out[block]     = next_generate[4 * block];
+            next_carry_through[block] = next_through[4 * block];
+            for (int bit_index = 4 * block + 1; bit_index < 4 * block + 4; bit_index++) begin
+                next_carry_out[block]     = next_generate[bit_index]
+                                          | (next_through[bit_index] & next_carry_out[block]);
+                next_carry_through[block] = next_through[bit_index] & next_carry_through[block];
+            end
+        end
+    end
+
     clock_gate u_accumulate_gate (
         .clk         (clk),
         .enable      (accumulate_enable),
@@ -456,29 +466,63 @@ module multiply_array #(
     );
 
     always_ff @(posedge accumulate_clk) begin
-        accumulate_sum   <= accumulate_level4[0];
-        accumulate_carry <= accumulate_level4[1];
+        accumulate_sum           <= accumulate_level4[0][32:0];
+        accumulate_carry         <= accumulate_level4[1][32:0];
+        accumulate_carry_out     <= next_carry_out;
+        accumulate_carry_through <= next_carry_through;
     end
 
     // ========================================================================
     // S4: final add, saturation and score copies
     // ========================================================================
 
-    logic [33:0] total;
+    // The total overflows 32 bits when bits 32 and 31 differ, and bit 31 is then the inverse of the sign.
+    logic [32:0] bit_generate;
+    logic [32:0] bit_through;
+    logic [32:0] bit_sum;
+    logic [7:0]  prefix_generate;
+    logic [7:0]  prefix_through;
+    logic [8:0]  block_carry;
+    logic [32:0] total;
+    logic        overflow;
     logic [31:0] saturated;
     logic        score_enable;
 
-    assign total        = prefix_add(accumulate_sum, accumulate_carry);
     assign score_enable = accumulate_done | core_rst;
 
     always_comb begin
-        if (total[33:31] == 3'b000 || total[33:31] == 3'b111) begin
-            saturated = total[31:0];
-        end else if (total[33]) begin
-            saturated = 32'h8000_0000;
-        end else begin
-            saturated = 32'h7fff_ffff;
+        bit_generate = accumulate_sum & accumulate_carry;
+        bit_through  = accumulate_sum | accumulate_carry;
+        bit_sum      = accumulate_sum ^ accumulate_carry;
+
+        // Carry into each block, parallel prefix over the eight blocks
+        prefix_generate = accumulate_carry_out;
+        prefix_through  = accumulate_carry_through;
+        for (int span = 1; span < 8; span = span * 2) begin
+            for (int block = 7; block >= span; block--) begin
+                prefix_generate[block] = prefix_generate[block]
+                                       | (prefix_through[block] & prefix_generate[block - span]);
+                prefix_through[block]  = prefix_through[block] & prefix_through[block - span];
+            end
         end
+        block_carry = {prefix_generate, 1'b0};
+
+        // Carry into each bit from its own block
+        for (int bit_index = 0; bit_index < 33; bit_index++) begin
+            logic local_generate;
+            logic local_through;
+            local_generate = 1'b0;
+            local_through  = 1'b1;
+            for (int lower = bit_index - bit_index % 4; lower < bit_index; lower++) begin
+                local_generate = bit_generate[lower] | (bit_through[lower] & local_generate);
+                local_through  = bit_through[lower] & local_through;
+            end
+            total[bit_index] = bit_sum[bit_index]
+                             ^ (local_generate | (local_through & block_carry[bit_index / 4]));
+        end
+
+        overflow  = total[32] ^ total[31];
+        saturated = {total[32], overflow ? {31{total[31]}} : total[30:0]};
     end
 
     // Each copy feeds six beam entries
