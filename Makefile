@@ -32,7 +32,7 @@ check-cases:
 	diff -r -x summary.txt tests/cases build/cases-check
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 flow-place:
 	$(FLOW) place
@@ -41,7 +41,7 @@ early:
 	signoff run $(CONFIG) --early $(RESULTS)/3_place.odb
 
 checks:
-	$(FLOW) checks
+	$(FLOW) -k checks
 
 # ----------------------------------------------------------------------------
 # Implementation

@@ -103,14 +103,17 @@ set_output_delay -max 1600 {*}$ring_outside [get_ports {scan_out[16]}]
 # ----------------------------------------------------------------------------
 
 # rst_n is asynchronous and meets only the first stage of its synchronizer.
-# One core cycle bounds its wire, and its hold check has no meaning.
+# One core cycle bounds its wire.
 set_max_delay 937.5 -ignore_clock_latency -from [get_ports rst_n]
+
+# The release of rst_n has no fixed edge to hold against.
 set_false_path -hold -from [get_ports rst_n]
 
 # ring_rst_n is asynchronous and meets only the first stage of its
-# synchronizer. One ring cycle bounds its wire, and its hold check has no
-# meaning.
+# synchronizer. One ring cycle bounds its wire.
 set_max_delay 4000 -ignore_clock_latency -from [get_ports ring_rst_n]
+
+# The release of ring_rst_n has no fixed edge to hold against.
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # ----------------------------------------------------------------------------
@@ -122,8 +125,12 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # cycle, bounds each crossing so that held data settles before its request
 # can be sampled on either side.
 set_max_delay 937.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# The same bound holds from ring_clk to core_clk.
 set_max_delay 937.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
 # Hold between asynchronous clocks has no fixed edge to check against.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# Nor has hold from ring_clk to core_clk.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

@@ -88,6 +88,7 @@ export PLACE_DENSITY = 0.68
 
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(FLOW_DIR)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_connect.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair

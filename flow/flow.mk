@@ -64,19 +64,25 @@ TIMED_SDC ?= $(PLACED_SDC)
 
 OPENROAD_CHECK = FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads 4 -exit
 
-.PHONY: checks check-fanout-synth check-fanout check-slvt check-stage-balance check-floorplan review-place
-checks: check-fanout-synth check-fanout check-slvt check-stage-balance check-floorplan
+# Each check runs through scripts/run_check.sh, which lets a miss pass only
+# while signoff/pending lists its key.
+CHECK = $(PROJECT_ROOT)/scripts/run_check.sh
+
+.PHONY: checks check-fanout-synth check-fanout check-slvt check-stage-balance check-floorplan check-supply review-place
+checks: check-fanout-synth check-fanout check-slvt check-stage-balance check-floorplan check-supply
 
 check-fanout-synth:
-	DESIGN_FILE=$(SYNTH_DB) $(OPENROAD_CHECK) $(PROJECT_ROOT)/scripts/check_fanout.tcl
+	DESIGN_FILE=$(SYNTH_DB) $(CHECK) fanout_synth $(OPENROAD_CHECK) $(PROJECT_ROOT)/scripts/check_fanout.tcl
 check-fanout:
-	DESIGN_FILE=$(PLACED_DB) $(OPENROAD_CHECK) $(PROJECT_ROOT)/scripts/check_fanout.tcl
+	DESIGN_FILE=$(PLACED_DB) $(CHECK) fanout_placed $(OPENROAD_CHECK) $(PROJECT_ROOT)/scripts/check_fanout.tcl
 check-slvt:
-	DESIGN_FILE=$(PLACED_DB) $(OPENROAD_CHECK) $(PROJECT_ROOT)/scripts/check_slvt.tcl
+	DESIGN_FILE=$(PLACED_DB) $(CHECK) slvt_share $(OPENROAD_CHECK) $(PROJECT_ROOT)/scripts/check_slvt.tcl
 check-stage-balance:
-	DATABASE=$(TIMED_DB) SDC=$(TIMED_SDC) $(OPENROAD_CHECK) $(PROJECT_ROOT)/scripts/check_stage_balance.tcl
+	DATABASE=$(TIMED_DB) SDC=$(TIMED_SDC) $(CHECK) stage_balance $(OPENROAD_CHECK) $(PROJECT_ROOT)/scripts/check_stage_balance.tcl
 check-floorplan:
-	DESIGN_FILE=$(PLACED_DB) $(OPENROAD_CHECK) -python $(PROJECT_ROOT)/scripts/check_floorplan.py
+	DESIGN_FILE=$(PLACED_DB) $(CHECK) floorplan $(OPENROAD_CHECK) -python $(PROJECT_ROOT)/scripts/check_floorplan.py
+check-supply:
+	DESIGN_FILE=$(PLACED_DB) $(CHECK) supply $(OPENROAD_CHECK) $(PROJECT_ROOT)/scripts/check_supply.tcl
 
 # Worst paths, congestion map and pictures of the placed design
 review-place:

@@ -72,11 +72,15 @@ place_macro -macro_name [lindex $bitmaps 1] -location [list [expr {$core_left + 
 # Scale and offset table
 # ----------------------------------------------------------------------------
 
-# The table stands flush with the north edge just east of the west
-# pass-through fence (10 um from the die edge plus a 2 um halo), pins facing
-# the query loader.
+# The table stands flush with the north edge, pins facing the query loader.
+# It covers M1 to M4 across the whole pass-through band, so the 288 stage-1
+# outputs can cross it only on M6. It stands 12 um east of the west fence
+# (which ends 10 um from the die edge), and that channel lets those wires
+# climb to M6 before the table. With only the 2 um halo there, global
+# routing overflowed at the west edge of the table.
 set table [macros_of fakeram7_256x32]
 set table_height [macro_height fakeram7_256x32]
+set table_left 22.0
 
 set table_bottom [expr {floor(($core_top - $table_height) / 0.048) * 0.048}]
-place_macro -macro_name [lindex $table 0] -location [list 12.0 $table_bottom] -orientation MY
+place_macro -macro_name [lindex $table 0] -location [list $table_left $table_bottom] -orientation MY

@@ -26,12 +26,38 @@ proc by_y {a b} {
   return [expr {[flop_y $a] - [flop_y $b]}]
 }
 
+# Flops behind one clock gate share a branch of the tree, so neighbours on a
+# chain are kept on one clock net where possible. Links between branches
+# carry their skew and need hold buffers. Each half strip is ordered by clock
+# net, the nets by the mean height of their flops, and each net's flops by
+# height.
+proc order_half {flops direction} {
+  set groups {}
+  foreach flop $flops {
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set keyed {}
+  dict for {net members} $groups {
+    set sum 0
+    foreach flop $members {
+      incr sum [flop_y $flop]
+    }
+    lappend keyed [list [expr {$sum / [llength $members]}] $net]
+  }
+  set order {}
+  foreach entry [lsort -$direction -integer -index 0 $keyed] {
+    set members [dict get $groups [lindex $entry 1]]
+    lappend order {*}[lsort -$direction -command by_y $members]
+  }
+  return $order
+}
+
 # Order one strip as a loop that starts and ends at its north end.
 proc order_strip {flops} {
   set flops [lsort -command by_x $flops]
   set half [expr {[llength $flops] / 2}]
-  set west [lsort -decreasing -command by_y [lrange $flops 0 [expr {$half - 1}]]]
-  set east [lsort -increasing -command by_y [lrange $flops $half end]]
+  set west [order_half [lrange $flops 0 [expr {$half - 1}]] decreasing]
+  set east [order_half [lrange $flops $half end] increasing]
   set chain [concat $west $east]
 
   # A chain must not end on the first stage of a synchronizer, whose output

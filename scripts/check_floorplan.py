@@ -213,9 +213,11 @@ for name, side in fences.items():
         continue
     boxes = list(region.getBoundaries())
     members = [inst for group in region.getGroups() for inst in group.getInsts()]
-    print(f"  {name}: {len(members)} registers, {region.getRegionType()}")
-    if len(members) != 288:
-        fail(f"{name} holds {len(members)} registers, expected 288")
+    registers = [inst for inst in members if inst.getMaster().getName().startswith("SDFH")]
+    print(f"  {name}: {len(registers)} registers and {len(members) - len(registers)} repeaters, "
+          f"{region.getRegionType()}")
+    if len(registers) != 288:
+        fail(f"{name} holds {len(registers)} registers, expected 288")
     for box in boxes:
         if side == "west" and box.xMax() - die.xMin() > FENCE_DEPTH_UM * um:
             fail(f"{name} reaches {(box.xMax() - die.xMin()) / um:.2f} um from the west edge")

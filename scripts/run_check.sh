@@ -12,7 +12,7 @@ set -u
 key=$1
 shift
 
-pending=signoff/pending
+pending="$(dirname "$0")/../signoff/pending"
 listed=0
 if [ -f "$pending" ] && grep -Eq "^${key}[[:space:]]" "$pending"; then
     listed=1

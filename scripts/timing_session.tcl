@@ -6,7 +6,8 @@
 # views of the three flavors and the SRAM views (and the FF views as a second
 # corner when CORNERS is "slow fast"), the constraints named by SDC (the
 # flow's by default) and, when SPEF names a file, its parasitics. Without
-# SPEF, placement estimates are used.
+# SPEF, GLOBAL_ROUTE selects estimates from the global routes and POST_CTS
+# placement estimates with propagated clocks; otherwise clocks are ideal.
 
 proc require_file {path} {
   if {$path eq "" || ![file exists $path]} {
@@ -67,6 +68,9 @@ set_wire_rc -clock -layer M5
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   require_file $::env(SPEF)
   read_spef $::env(SPEF)
+} elseif {[info exists ::env(GLOBAL_ROUTE)]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
 } elseif {[info exists ::env(POST_CTS)]} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
