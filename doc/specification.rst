@@ -38,9 +38,9 @@ Ring clock               250 MHz, asynchronous to the core clock
 Vector throughput        one 128-byte vector every 4 core cycles
 Score latency            6 cycles, limit 9
 Pass-through latency     exactly 2 core cycles
-Beam width               ``BEAM_WIDTH`` = 32, accepted from 24 to 48
+Beam width               ``BEAM_WIDTH`` = 24, accepted from 24 to 48
 Size                     about 50,000 placed cells and seven SRAM macros
-Outline                  196 x 98 um, trial estimate set at RTL freeze
+Outline                  207.36 x 103.68 um, to be set at RTL freeze
 ======================== ===================================================
 
 2 Clocks, resets and modes
@@ -207,11 +207,16 @@ the 32 slots.
 4.3 Beam width
 --------------
 
-``BEAM_WIDTH`` is the sizing parameter of the block. It is planned at 32 and
-accepted from 24 to 48. The beam unit grows by about 270 synthesized cells per
-entry, and the range spans about 6,500 cells. The value is set after the first
-synthesis to come nearest 50,000 placed cells, and nothing else changes with
-it. The throughput per vector does not depend on it.
+``BEAM_WIDTH`` is the sizing parameter of the block. It was planned at 32 and
+is accepted from 24 to 48. The value is set after the first synthesis to come
+nearest 50,000 placed cells, and nothing else changes with it. The throughput
+per vector does not depend on it.
+
+The first placement at 32 entries held 58,656 standard cells, because the
+units came out larger than their estimates. The beam unit grows by about 365
+synthesized cells per entry, so 24 entries, the accepted width nearest to the
+plan, was chosen (run 01 in runs/). The block still lies above 50,000 placed
+cells at that width.
 
 5 Number formats
 ================
@@ -401,6 +406,11 @@ core area                           19,221 um2
 aspect ratio                        2:1
 trial outline                       196 x 98 um
 =================================== ==============
+
+The first synthesis gave more cell area than the estimate: 8,500 um2 of
+standard cells once the flops are scan flops, plus 2,821 um2 of SRAMs. At 54%
+starting utilization this gives a core of 20,831 um2, and the outline is now
+207.36 x 103.68 um with a 1.08 um margin. It is fixed at RTL freeze.
 
 9.2 Regions
 -----------
