@@ -5,6 +5,7 @@
 FLOW_DIR     := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
 FLOW_HOME    ?= /opt/orfs/flow
+export FLOW_HOME
 
 FLOW_WORK ?= $(PROJECT_ROOT)/build/flow
 NUM_CORES ?= 8
@@ -62,7 +63,7 @@ PLACED_SDC ?= $(RESULTS)/3_place.sdc
 TIMED_DB  ?= $(PLACED_DB)
 TIMED_SDC ?= $(PLACED_SDC)
 
-OPENROAD_CHECK = FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads 4 -exit
+OPENROAD_CHECK = openroad -no_init -no_splash -threads 4 -exit
 
 # Each check runs through scripts/run_check.sh, which lets a miss pass only
 # while signoff/pending lists its key.
@@ -83,6 +84,13 @@ check-floorplan:
 	DESIGN_FILE=$(PLACED_DB) $(CHECK) floorplan $(OPENROAD_CHECK) -python $(PROJECT_ROOT)/scripts/check_floorplan.py
 check-supply:
 	DESIGN_FILE=$(PLACED_DB) $(CHECK) supply $(OPENROAD_CHECK) $(PROJECT_ROOT)/scripts/check_supply.tcl
+
+# IR feed points for sign-off, from the M7 straps of the routed database
+FINAL_DB ?= $(RESULTS)/6_final.odb
+.PHONY: ir-sources
+ir-sources:
+	DESIGN_FILE=$(FINAL_DB) SOURCES_FILE=$(PROJECT_ROOT)/signoff/isiro_vse.sources.toml \
+	  $(OPENROAD_CHECK) $(PROJECT_ROOT)/scripts/ir_sources.tcl
 
 # Worst paths, congestion map and pictures of the placed design
 review-place:
