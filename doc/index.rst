@@ -21,4 +21,5 @@ Document                                            Contents
                                                     hand-off views for the chip
 `Design review <design_review.rst>`_                faults found in the plan, their fixes and the tests that
                                                     cover them
+`Verification <verification.rst>`_                  model, cases, testbench runs, mutants and known gaps
 =================================================== ===============================================================

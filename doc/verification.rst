@@ -1,0 +1,108 @@
+.. ============================================================================
+.. verification.rst: testbench, cases, mutants and known gaps
+.. ============================================================================
+
+===============================
+isiro-vse verification
+===============================
+
+1 Approach
+==========
+
+The engine is verified against a bit-exact reference model written in Python
+from the interface specification (model/isiro_vse_model.py). The model's
+generator (model/generate_cases.py) writes graphs, vectors, tables, queries and
+the expected result beats into tests/cases/ with fixed seeds. The self-checking
+testbench (tb/isiro_vse_tb.sv) was written from the specification, without the
+RTL's internals. It programs the engine over the ring, sends the query frames,
+serves the AXI reads from the case's memory image and checks every result beat
+bit-exact. It needs no model at run time.
+
+The model has its own unit tests (model/test_model.py) with hand-worked values,
+and one test that recomputes every committed case from its files.
+
+2 Testbench runs
+================
+
+The top-level testbench has twelve runs, listed in design.json. The table below
+gives what each one adds. Every run also checks the AXI rules (arlen 3,
+128-byte aligned addresses, the ID of each request, arvalid held until arready,
+at most one neighbor list and 32 vectors outstanding), the reset behaviour of
+every port and the pass-through latency on every cycle.
+
+=== ================================================ =====================================================
+Run Plusargs (abridged)                              Covers
+=== ================================================ =====================================================
+1   test=workload case=workload                      sustained workload with whole bursts, FIGURE
+                                                     vector_cycles and passthrough_latency
+2   case=basic,high_ids,id_ties order=shuffle        out-of-order returns, bases above 4 GiB, address wrap,
+    slow_ring_ns=100                                 ID ties, a ring clock of 10 MHz during the searches
+3   case=basic,errors order=interleave               beat-interleaved returns against the 3n + 1 bound
+4   case=collisions,ties,saturation stall=1          hash collisions, ties, saturation, random back-pressure
+5   case=errors,frames,small_beam stall=1            AXI errors, rejected frames, beams that never fill,
+                                                     all-visited hops, hop limits 0 and 1
+6   case=table_writes stall=1                        table writes during loads, BUSY retries
+7   test=core_reset case=basic                       core reset at query beats 1, 16 and 32 and result
+                                                     beats 1, 9 and 16, an access in the first cycle after
+8   test=ring_reset case=basic                       ring reset at each byte position of a packet, read-back
+9   test=registers case=basic                        every register, reset values, BAD_ADDRESS, STATUS,
+                                                     several engine indices
+10  test=core_reset case=errors                      core reset with AXI errors outstanding
+11  case=small_beam,frames,ties,id_ties order=fifo   in-order returns at short latency with stalls
+12  case=saturation,high_ids,collisions interleave   interleaved returns on the corner cases
+=== ================================================ =====================================================
+
+Two extra benches complete the set. tb/ring_chain_tb.sv chains eight ring nodes
+and writes and reads each engine while checking that the other seven are
+unchanged. tb/score_pipeline_tb.sv drives the multiply array and beam unit
+together, checks each score against the arithmetic of the interface
+specification and prints FIGURE score_latency.
+
+3 Mutants and coverage
+======================
+
+signoff's mutants and coverage checks run on every landing. The run at commit
+dc2ab9b caught 93.3% of the mutants over all modules and 90.0% of those in
+control logic, with 99.1% of lines and 98.5% of branches covered.
+
+Four survivors change no port behaviour in any reachable state, and no test can
+catch them. They are listed below with the reason.
+
+======================================= ==================================================================
+Survivor                                Reason it cannot be seen at the ports
+======================================= ==================================================================
+multiply_array copy_valid loses its     It loads accumulate_done, which is reset at the first reset edge,
+reset                                   so it is 0 from the second edge on. The reset lasts at least four
+                                        cycles, and every reader gives the reset priority.
+ring_node cfg_vector_base loses its     It reaches axi_araddr only in a search, and a search starts only
+core reset                              after snapshot_done, whose setting edge also loads the register.
+beam_unit result_done loses its reset   It can be 1 only in the cycle after the first reset edge, and its
+                                        readers give the reset priority.
+vector_buffer read_beat resets to 2     While no read is active it reaches only the SRAM address with the
+                                        read enable low and beat_index without beat_valid, and the first
+                                        read loads it with 0.
+======================================= ==================================================================
+
+4 Known gaps
+============
+
+The gaps below were found while writing and running the tests and are not
+closed.
+
+- The model and the expected results come from one reading of the
+  specification. A misreading shared with the RTL would not be seen.
+- A ring write racing a query's first beat, and a table write that reaches the
+  core with the first beat, are not exercised (their outcome is free by the
+  specification).
+- STATUS.BUSY is checked only during a search, and QUERY_COUNT is not run to
+  its wrap at 2^16.
+- The mutant on snapshot_done is caught only with the ring clock slowed to
+  10 MHz, which the block supports but the specification does not name.
+- Faults in the beam's ID compare of the deepest entries show only through the
+  expansion order, so the id_ties case reaches them partly.
+- The score-latency assertion in multiply_array fires at time 0 when a
+  simulation starts from random register contents, before the reset has
+  acted. Runs that start from zero, and gate-level runs, which have no
+  assertions, are not affected.
+- The four-state reset simulation and the scan shift simulation come with the
+  first full layout pass and have not been run.

@@ -1,0 +1,30 @@
+.. ============================================================================
+.. runs.rst: table of flow runs
+.. ============================================================================
+
+=========
+Runs
+=========
+
+Each run that decided something has its own record in this folder. Timing is at
+SS with the flow SDC (scan_en free), 5% OCV and 30 ps setup uncertainty, and
+comes from the flow's placement or routing estimates, not from extraction.
+Hold is at FF after the clock tree. No run has reached detailed routing, so no
+DRC count exists yet.
+
+=== ============================ =========== ========== ========== ========== =============== ===== ========== ========
+Run RTL                          Stage       WNS (ps)   TNS (ps)   Hold (ps)  Overflow        DRC   Area (um2) Cells
+=== ============================ =========== ========== ========== ========== =============== ===== ========== ========
+01  491056a, BEAM_WIDTH 32       placement   -105.4     -1602.1    n/a        2.12% GP tiles  n/a   10,830     58,656
+02  491056a, BEAM_WIDTH 32       placement   +20.4      0          n/a        0.31% GP tiles  n/a   11,420     55,552
+02  491056a, BEAM_WIDTH 32       global rt.  n/a        n/a        n/a        353 edges       n/a   n/a        n/a
+03  dc2ab9b, BEAM_WIDTH 24       placement   +18.4      0          n/a        0.33% GP tiles  n/a   10,897     50,046
+=== ============================ =========== ========== ========== ========== =============== ===== ========== ========
+
+Between runs 02 and 03 the flow moved the pass-through port and hold buffers
+into the fences and the table SRAM 12 um east, which took a global route of
+the RTL of commit 1786767, with the stage-balance edits then in progress, from
+353 overflowed edges to none, with a setup WNS of
+-5.8 ps (scan_en paths of the flow SDC alone) and a hold WNS of +8.7 ps at FF.
+That route has no record of its own because its RTL was superseded before it
+was written up.
