@@ -83,7 +83,32 @@ vector_buffer read_beat resets to 2     While no read is active it reaches only 
                                         read loads it with 0.
 ======================================= ==================================================================
 
-4 Known gaps
+4 Own checks
+============
+
+The targets that signoff does not measure are held by the project's own
+scripts in scripts/. Each prints PASS or FAIL as its last line and exits 1 on a
+miss and 2 when it cannot run, for example on a missing file or names that
+match nothing. scripts/run_check.sh lets a miss through only while
+signoff/pending lists its key. Each check was seen to fail on the bad input
+below.
+
+========================== ================================================================
+Check                      Bad input on which it failed
+========================== ================================================================
+check_fanout.tcl           synthesized netlist and placed database of run 02, with 77 and
+                           79 flops over 32 loads
+check_slvt.tcl             a copy of a placed database with 15,000 cells swapped to SLVT
+                           (48.8%)
+check_stage_balance.tcl    the placed databases of runs 02 and 03 (290 and 235 ps of
+                           spread), which are real misses
+check_floorplan.py         a placement with a 1 um macro halo, which left 3,424 cells
+                           inside the keep-outs
+check_supply.tcl           the placed database of run 02, whose placement buffers had no
+                           supply connection (6,690 pins)
+========================== ================================================================
+
+5 Known gaps
 ============
 
 The gaps below were found while writing and running the tests and are not
