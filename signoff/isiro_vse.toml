@@ -2,17 +2,21 @@
 # isiro_vse.toml: sign-off configuration of the isiro-vse block
 # ============================================================================
 
-include = "signoff/isiro_vse.limits.toml"
+include = ["signoff/isiro_vse.limits.toml", "signoff/isiro_vse.sources.toml"]
 design  = "design.json"
 patience = 4
 
 # ----------------------------------------------------------------------------
 # Built files
 # ----------------------------------------------------------------------------
+# The flow folder can be moved with -D flow_work=build/NAME.
+[vars]
+flow_work = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/isiro_vse/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/isiro_vse/base/6_final.odb"
-gds   = "build/flow/results/asap7/isiro_vse/base/6_final.gds"
+synth = "$flow_work/results/asap7/isiro_vse/base/1_2_yosys.v"
+odb   = "$flow_work/results/asap7/isiro_vse/base/6_final.odb"
+gds   = "$flow_work/results/asap7/isiro_vse/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # SRAM macros
@@ -31,6 +35,12 @@ model = ["sim/macros/fakeram_256x64.v"]
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["sim/macros/fakeregfile_128x64.v"]
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The IR feed points are in signoff/isiro_vse.sources.toml, which
+# make -f flow/flow.mk ir-sources writes from the routed database.
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -59,3 +69,69 @@ top       = "score_pipeline_tb"
 files     = ["tb/score_pipeline_tb.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+seed=1", "+seed=2"]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+# Both resets are asynchronous inputs, each met by the two-flop synchronizer of
+# its own domain.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset inputs, synchronized in their own domains"
+
+# Single-bit levels of the ring handshakes, each through a sync_cell
+[[crossing]]
+scheme = "synchroniser"
+from   = [
+  "u_ring_node/control_enable*",
+  "u_ring_node/table_request*",
+  "u_ring_node/status_request*",
+  "u_ring_node/reset_seen*",
+  "u_ring_node/snapshot_acknowledge*",
+  "u_ring_node/reset_report*",
+  "u_ring_node/table_acknowledge*",
+  "u_ring_node/status_acknowledge*",
+  "u_ring_node/snapshot_request_level*",
+]
+reason = "request and acknowledge levels of the ring handshakes and CONTROL.ENABLE"
+
+# Multi-bit values held stable under a handshake
+[[crossing]]
+scheme = "qualified"
+from   = [
+  "u_ring_node/snapshot_hold*",
+  "u_ring_node/table_data_held*",
+  "u_ring_node/table_index_held*",
+  "u_ring_node/status_hold*",
+]
+reason = "configuration copy, posted table write and status mirror, each held until the synchronized acknowledge"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched after synthesis by the flow"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]",
+          "axi_araddr[4]", "axi_araddr[5]", "axi_araddr[6]", "axi_arlen"]
+reason = "every request is four 32-byte beats aligned to 128 bytes, so arlen is 3 and the low address bits are 0"
+
+[[allow]]
+what   = "constant_output"
+names  = ["result_data[27]", "result_data[28]", "result_data[29]", "result_data[30]", "result_data[31]"]
+reason = "reserved bits of the result beat, sent as 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_rresp[0]"]
+reason = "bit 1 alone marks SLVERR and DECERR, and EXOKAY cannot answer a read without exclusive access"
