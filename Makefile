@@ -8,7 +8,7 @@ CONFIG       := signoff/isiro_vse.toml
 FLOW         := $(MAKE) --no-print-directory -f flow/flow.mk
 RESULTS      := build/flow/results/asap7/isiro_vse/base
 
-.PHONY: all test model-test cases check-cases function flow-place early checks \
+.PHONY: all test model-test cases check-cases function reset-x flow-place early checks \
         synth place route final signoff views clean
 
 all: test
@@ -17,7 +17,7 @@ all: test
 # Tests run on every landing
 # ----------------------------------------------------------------------------
 
-test: model-test check-cases function flow-place early checks
+test: model-test check-cases function reset-x flow-place early checks
 
 model-test:
 	python3 -m unittest discover -s model -v
@@ -33,6 +33,10 @@ check-cases:
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function
+
+# Four-state run from reset through a first query (Icarus)
+reset-x:
+	scripts/run_check.sh reset_x scripts/check_reset_x.sh
 
 flow-place:
 	$(FLOW) place

@@ -11,9 +11,10 @@ isiro-vse design review
 
 The plan was reviewed before design work by reviewers who had no part in it.
 They worked concrete cases through the plan and reported each fault with its
-failing case. A later review of the plan added DR-11 and DR-12. The table below
-gives each finding with its severity, the fix now in the specification, and the
-test or run that covers it. A run named as a bench run is a plusargs entry of
+failing case. A later review of the plan added DR-11 and DR-12, and the
+project's four-state simulation found DR-13. The table below gives each
+finding with its severity, the fix now in the specification, and the test or
+run that covers it. A run named as a bench run is a plusargs entry of
 the top-level testbench in design.json.
 
 .. list-table:: Design review findings
@@ -74,8 +75,9 @@ the top-level testbench in design.json.
      - medium
      - Every gate enable includes the synchronized reset, and the beam flags
        are cleared at each search start.
-     - bench run test=core_reset (reset mid-hop, then a query); the four-state
-       run after reset comes with the first full layout pass
+     - bench run test=core_reset (reset mid-hop, then a query), and
+       scripts/check_reset_x.sh (four-state Icarus run from reset through a
+       first query)
    * - DR-8
      - Ring table writes during a load let a synchronizer decide which rows a
        query sees.
@@ -113,3 +115,13 @@ the top-level testbench in design.json.
      - GRAPH_BASE and VECTOR_BASE hold address bits 39:8 (interface 3.1).
      - bench runs on cases basic and high_ids (bases above 4 GiB, addresses
        that wrap), bench run test=registers
+   * - DR-13
+     - Both resets held for their minimum length and released together: the
+       core leaves reset before the ring registers reach their reset values,
+       so the core samples an unknown ENABLE and query_ready is unknown for
+       five cycles. In silicon a first beat could be taken with a random
+       configuration.
+     - medium
+     - ring_rst_n, synchronized into clk, masks ENABLE in the core
+       (interface 7.2).
+     - scripts/check_reset_x.sh

@@ -475,8 +475,12 @@ addressed to the engine while its core is in reset gets status REFUSED.
 
 A ring reset alone returns the registers to their reset values, so ENABLE is 0
 and no new frame is accepted until the host enables the engine again. ENABLE
-reaches the core through a synchronizer, so a first beat in the first three clk
-cycles after the ring reset takes effect may still be accepted. A query
+reaches the core through a synchronizer, and the core also masks it while
+ring_rst_n, synchronized into clk, is low. A first beat in the first two clk
+cycles after ring_rst_n falls may therefore still be accepted, and none is
+accepted after that until ENABLE is written again. At power-up the mask keeps
+query_ready low until the ring registers hold their reset values, whichever
+reset is released first. A query
 already running completes with the configuration it copied at its first beat.
 The node's packet framing restarts as section 5.2 gives. A table write that was
 posted before the reset is either written to its row with its own data or not

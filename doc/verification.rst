@@ -106,6 +106,8 @@ check_floorplan.py         a placement with a 1 um macro halo, which left 3,424 
                            inside the keep-outs
 check_supply.tcl           the placed database of run 02, whose placement buffers had no
                            supply connection (6,690 pins)
+check_reset_x.sh           a copy of the RTL without the reset of result_valid, and the
+                           RTL before DR-13 was fixed (query_ready unknown after reset)
 ========================== ================================================================
 
 5 Known gaps
@@ -129,5 +131,8 @@ closed.
   simulation starts from random register contents, before the reset has
   acted. Runs that start from zero, and gate-level runs, which have no
   assertions, are not affected.
-- The four-state reset simulation and the scan shift simulation come with the
-  first full layout pass and have not been run.
+- The four-state reset simulation (scripts/check_reset_x.sh) runs on the RTL,
+  where Icarus takes the else branch of an if whose condition is unknown and
+  so can hide unknowns that a gate-level run would show. It covers one
+  power-up with both resets overlapping and one query.
+- The scan shift simulation has not been run on the committed layout.

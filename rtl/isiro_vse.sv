@@ -77,6 +77,20 @@ module isiro_vse #(
     assign core_rst = ~core_reset_sync_out;
     assign ring_rst = ~ring_reset_sync_out;
 
+    // The ring registers reach their reset values only after the ring
+    // synchronizer, so a core that leaves reset first would sample an unknown
+    // ENABLE. ring_rst_n, synchronized into clk, masks ENABLE until then.
+    logic ring_reset_core_sync_out;
+
+    sync_cell #(
+        .RESET_VALUE (1'b0)
+    ) u_ring_reset_core_sync (
+        .clk      (clk),
+        .reset    (1'b0),
+        .data_in  (ring_rst_n),
+        .data_out (ring_reset_core_sync_out)
+    );
+
     // ------------------------------------------------------------------------
     // AXI read channel
     // ------------------------------------------------------------------------
@@ -96,6 +110,7 @@ module isiro_vse #(
     // ------------------------------------------------------------------------
 
     logic                          cfg_enable;
+    logic                          ring_enable;
     logic                          snapshot_request;
     logic                          snapshot_done;
     logic [31:0]                   cfg_graph_base;
@@ -276,6 +291,8 @@ module isiro_vse #(
         .result_busy      ()
     );
 
+    assign cfg_enable = ring_enable & ring_reset_core_sync_out;
+
     ring_node u_ring_node (
         .ring_clk           (ring_clk),
         .ring_rst           (ring_rst),
@@ -286,7 +303,7 @@ module isiro_vse #(
         .clk                (clk),
         .core_rst           (core_rst),
         .scan_en            (scan_en),
-        .cfg_enable         (cfg_enable),
+        .cfg_enable         (ring_enable),
         .snapshot_request   (snapshot_request),
         .snapshot_done      (snapshot_done),
         .cfg_graph_base     (cfg_graph_base),
