@@ -108,6 +108,8 @@ check_supply.tcl           the placed database of run 02, whose placement buffer
                            supply connection (6,690 pins)
 check_reset_x.sh           a copy of the RTL without the reset of result_valid, and the
                            RTL before DR-13 was fixed (query_ready unknown after reset)
+check_scan_shift.sh        copies of a placed database with one chain link cut, and with
+                           one clock gate's test enable tied low
 ========================== ================================================================
 
 5 Known gaps
@@ -135,4 +137,7 @@ closed.
   where Icarus takes the else branch of an if whose condition is unknown and
   so can hide unknowns that a gate-level run would show. It covers one
   power-up with both resets overlapping and one query.
-- The scan shift simulation has not been run on the committed layout.
+- The scan shift simulation (scripts/check_scan_shift.sh) runs zero-delay and
+  two-state on the placed netlist and takes each chain's length from the
+  database, so a chain stitched consistently in the wrong order still passes.
+  Capture mode and the routed database are not simulated.

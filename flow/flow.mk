@@ -69,8 +69,8 @@ OPENROAD_CHECK = openroad -no_init -no_splash -threads 4 -exit
 # while signoff/pending lists its key.
 CHECK = $(PROJECT_ROOT)/scripts/run_check.sh
 
-.PHONY: checks check-fanout-synth check-fanout check-slvt check-stage-balance check-floorplan check-supply review-place
-checks: check-fanout-synth check-fanout check-slvt check-stage-balance check-floorplan check-supply
+.PHONY: checks check-fanout-synth check-fanout check-slvt check-stage-balance check-floorplan check-supply check-scan-shift review-place
+checks: check-fanout-synth check-fanout check-slvt check-stage-balance check-floorplan check-supply check-scan-shift
 
 check-fanout-synth:
 	DESIGN_FILE=$(SYNTH_DB) $(CHECK) fanout_synth $(OPENROAD_CHECK) $(PROJECT_ROOT)/scripts/check_fanout.tcl
@@ -84,6 +84,8 @@ check-floorplan:
 	DESIGN_FILE=$(PLACED_DB) $(CHECK) floorplan $(OPENROAD_CHECK) -python $(PROJECT_ROOT)/scripts/check_floorplan.py
 check-supply:
 	DESIGN_FILE=$(PLACED_DB) $(CHECK) supply $(OPENROAD_CHECK) $(PROJECT_ROOT)/scripts/check_supply.tcl
+check-scan-shift:
+	DESIGN_FILE=$(PLACED_DB) SCAN_SHIFT_WORK=$(FLOW_WORK)/scan_shift $(CHECK) scan_shift $(PROJECT_ROOT)/scripts/check_scan_shift.sh
 
 # IR feed points for sign-off, from the M7 straps of the routed database
 FINAL_DB ?= $(RESULTS)/6_final.odb

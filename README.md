@@ -44,8 +44,11 @@ The measured results are listed against the specification's targets below.
 Closed: the specification, interface and review table; the reference model and
 generated cases; the full RTL at BEAM_WIDTH 24; the testbench, whose twelve
 runs pass `signoff run --only lock,design,bench` with coverage and mutants;
-the constraints by mode; the flow through placement on the designed floorplan
-within the placement goal; the fanout, SLVT, floorplan and supply checks.
+the four-state reset run through a first query; the constraints by mode; the
+flow through placement on the designed floorplan within the placement goal,
+with all 17 scan chains shifting in simulation; the fanout, SLVT, floorplan
+and supply checks. signoff's crossings and structure checks pass on the placed
+netlist of run 03, outside CI.
 
 Open:
 
@@ -54,8 +57,6 @@ Open:
 - Clock tree, detailed routing, GDS and a whole `signoff run` in both modes have
   not been run on the committed RTL, so setup and hold with extraction, clock
   slew (DR-10), shift-mode hold (DR-9), IR drop, DRC and LVS have no figure yet.
-- The four-state reset simulation (DR-7) and the scan shift simulation are not
-  written yet.
 - The block has one level, so flat timing across a hierarchy does not apply.
 - The RTL is not frozen, and the outline is not fixed.
 
@@ -89,7 +90,7 @@ platform of OpenROAD-flow-scripts.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command that CI runs: model unit tests, cases against their generator, `signoff run --only lock,design,bench,mutants`, the flow through detailed placement, `signoff run --early` on the placed database, and the own checks |
+| `make test` | the test command that CI runs: model unit tests, cases against their generator, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset run, the flow through detailed placement, `signoff run --early` on the placed database, and the own checks (fanout, SLVT, stage balance, floorplan, supply, scan shift) against signoff/pending |
 | `make synth`, `make place`, `make route`, `make final` | the flow stages, each from the one before |
 | `make signoff` | the flow to GDS and a whole `signoff run` |
 | `make cases` | regenerate tests/cases from the model |
