@@ -62,7 +62,7 @@ specification and prints FIGURE score_latency.
 ======================
 
 signoff's mutants and coverage checks run on every landing. The run at commit
-dc2ab9b caught 93.3% of the mutants over all modules and 90.0% of those in
+7d089a7 caught 93.3% of the mutants over all modules and 90.0% of those in
 control logic, with 99.1% of lines and 98.5% of branches covered.
 
 Four survivors change no port behaviour in any reachable state, and no test can

@@ -19,7 +19,8 @@ Run RTL                          Stage       WNS (ps)   TNS (ps)   Hold (ps)  Ov
 02  491056a, BEAM_WIDTH 32       placement   +20.4      0          n/a        0.31% GP tiles  n/a   11,420     55,552
 02  491056a, BEAM_WIDTH 32       global rt.  n/a        n/a        n/a        353 edges       n/a   n/a        n/a
 03  dc2ab9b, BEAM_WIDTH 24       placement   +18.4      0          n/a        0.33% GP tiles  n/a   10,897     50,046
-04  dc2ab9b, setup margin 290   placement   +44.8      0          n/a        n/a             n/a   n/a        49,977
+04  dc2ab9b, setup margin 290    placement   +44.8      0          n/a        n/a             n/a   n/a        49,977
+05  7d089a7, BEAM_WIDTH 24       placement   +12.5      0          n/a        0.37% GP tiles  n/a   10,898     50,023
 === ============================ =========== ========== ========== ========== =============== ===== ========== ========
 
 Between runs 02 and 03 the flow moved the pass-through port and hold buffers

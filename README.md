@@ -14,12 +14,14 @@ the design review (doc/design_review.rst).
 
 ## Status
 
-The figures below come from commit dc2ab9b (run 03 in runs/, and
-`signoff run --only lock,design,bench,coverage,mutants` on the same RTL). The
+The figures below come from commit 7d089a7 (run 05 in runs/, which is
+`make test` from a clean clone, and `signoff run --only
+lock,design,bench,coverage,mutants` on the same RTL). The
 block is **not signed off**: no run has reached detailed routing, so the
 layout, timing and deck checks of `signoff` have not been run.
 
-The picture shows the placed design of run 03: query loader (green), hop unit
+The picture shows the placed design of run 03, whose RTL differs from run 05
+only by the ENABLE mask of DR-13: query loader (green), hop unit
 (yellow), vector buffer (cyan), multiply array (magenta), beam unit (orange)
 and the pass-through stages fenced at the west and east edges.
 
@@ -27,17 +29,17 @@ The measured results are listed against the specification's targets below.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Clock | 937.5 ps (1.067 GHz) | setup WNS +18.4 ps at SS after placement (flow SDC, ideal clocks, 5% OCV, 30 ps uncertainty) | run 03 |
+| Clock | 937.5 ps (1.067 GHz) | setup WNS +12.5 ps at SS after placement (flow SDC, ideal clocks, 5% OCV, 30 ps uncertainty) | run 05 |
 | Setup at SS, hold at SS and FF, with extraction | no negative slack | not measured | |
 | Vector throughput (`bench_vector_cycles`) | at most 4.0 cycles | 3.556 | bench run test=workload |
 | Pass-through latency (`bench_passthrough_latency`) | exactly 2 | 2 | bench run test=workload |
 | Score latency | at most 9 cycles | 6 | tb/score_pipeline_tb.sv, RTL assertion |
-| Score stage balance at SS | within 140 ps | 235.2 ps at placement (S3 533.9, S5 769.0) | run 03, open |
-| Fanout of datapath flops | at most 32 loads | 0 flops over 32, synthesized and placed | run 03 |
-| SLVT share | at most 35% | 21.1% | run 03 |
+| Score stage balance at SS | within 140 ps | 301.9 ps at placement (S3 528.3, S5 830.2) | run 05, open |
+| Fanout of datapath flops | at most 32 loads | 0 flops over 32, synthesized and placed | run 05 |
+| SLVT share | at most 35% | 21.2% | run 05 |
 | Static IR drop | at most 3% per rail | not measured | |
-| Placed cells | about 50,000 | 50,046 at BEAM_WIDTH 24 | run 03 |
-| Outline | 2:1 from 54% at RTL freeze | 207.36 x 103.68 um (52.3% after placement), before RTL freeze | run 03 |
+| Placed cells | about 50,000 | 50,023 at BEAM_WIDTH 24 | run 05 |
+| Outline | 2:1 from 54% at RTL freeze | 207.36 x 103.68 um (52.3% after placement), before RTL freeze | run 05 |
 | Mutants caught | 85% of all, 70% of control | 93.3% and 90.0% | signoff mutants |
 | Coverage | 90% of lines and branches | 99.1% and 98.5% | signoff coverage |
 
