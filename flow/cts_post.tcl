@@ -10,10 +10,12 @@ set block [ord::get_db_block]
 
 # Each SRAM hangs on a leaf buffer of its own, driven from the net that feeds
 # the nearest register leaf buffers, so it sits at the depth of the registers.
+# The leaf name is matched whole, because a glob on clkbuf_leaf_*_clk also
+# takes the leaves of ring_clk and put three core SRAMs on the ring tree.
 proc leaf_buffers {clock_net} {
   set nets {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match "clkbuf_leaf_*_$clock_net" [$inst getName]]} {
+    if {![regexp {^clkbuf_leaf_[0-9]+_(.*)$} [$inst getName] -> tree] || $tree ne $clock_net} {
       continue
     }
     set input [$inst findITerm A]
