@@ -9,8 +9,8 @@ Runs
 Each run that decided something has its own record in this folder. Timing is at
 SS with the flow SDC (scan_en free), 5% OCV and 30 ps setup uncertainty, and
 comes from the flow's placement or routing estimates, not from extraction.
-Hold is at FF after the clock tree. No run has reached detailed routing, so no
-DRC count exists yet.
+Hold is at FF after the clock tree. The DRC count is the detailed router's own
+count; no DRC deck has been run.
 
 === ============================ =========== ========== ========== ========== =============== ===== ========== ========
 Run RTL                          Stage       WNS (ps)   TNS (ps)   Hold (ps)  Overflow        DRC   Area (um2) Cells
@@ -21,6 +21,8 @@ Run RTL                          Stage       WNS (ps)   TNS (ps)   Hold (ps)  Ov
 03  dc2ab9b, BEAM_WIDTH 24       placement   +18.4      0          n/a        0.33% GP tiles  n/a   10,897     50,046
 04  dc2ab9b, setup margin 290    placement   +44.8      0          n/a        n/a             n/a   n/a        49,977
 05  7d089a7, BEAM_WIDTH 24       placement   +12.5      0          n/a        0.37% GP tiles  n/a   10,898     50,023
+06  dc2ab9b, BEAM_WIDTH 24       global rt.  -0.01      -0.01      +9.3       0               n/a   11,467     58,150
+06  dc2ab9b, BEAM_WIDTH 24       det. route  n/a        n/a        n/a        n/a             0     n/a        n/a
 === ============================ =========== ========== ========== ========== =============== ===== ========== ========
 
 Between runs 02 and 03 the flow moved the pass-through port and hold buffers
