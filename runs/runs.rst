@@ -23,6 +23,7 @@ Run RTL                          Stage       WNS (ps)   TNS (ps)   Hold (ps)  Ov
 05  7d089a7, BEAM_WIDTH 24       placement   +12.5      0          n/a        0.37% GP tiles  n/a   10,898     50,023
 06  dc2ab9b, BEAM_WIDTH 24       global rt.  -0.01      -0.01      +9.3       0               n/a   11,467     58,150
 06  dc2ab9b, BEAM_WIDTH 24       det. route  n/a        n/a        n/a        n/a             0     n/a        n/a
+07  dc2ab9b, BEAM_WIDTH 24       signoff     +11.8      0          +5.5       0               0     n/a        55,214
 === ============================ =========== ========== ========== ========== =============== ===== ========== ========
 
 Between runs 02 and 03 the flow moved the pass-through port and hold buffers

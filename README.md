@@ -17,9 +17,10 @@ the design review (doc/design_review.rst).
 The figures below come from commit 7d089a7 (run 05 in runs/, which is
 `make test` from a clean clone, and `signoff run --only
 lock,design,bench,coverage,mutants` on the same RTL). The
-block is **not signed off**: the first detailed route (run 06, RTL of commit
-dc2ab9b) ended with no router violation, but fill, GDS and the layout, timing
-and deck checks of `signoff` have not been run.
+block is **not signed off**: the first whole `signoff run` (run 07, RTL of
+commit dc2ab9b, before the DR-13 fix) ended SIGNOFF FAIL on electrical (scan
+slews and unbuffered scan_out ports), rtl (layout older than the RTL) and
+record, with the other 26 checks passing, DRC and LVS among them.
 
 The picture shows the placed design of run 03, whose RTL differs from run 05
 only by the ENABLE mask of DR-13: query loader (green), hop unit
@@ -57,10 +58,8 @@ Open:
 
 - The score stage balance misses its limit (listed in signoff/pending). S5,
   the beam insertion, is the longest stage.
-- GDS and a whole `signoff run` in both modes have not been run, so setup and
-  hold with extraction, clock slew (DR-10), shift-mode hold (DR-9), IR drop,
-  DRC and LVS have no figure yet. The clock tree of run 06 predates the fix
-  that keeps every core SRAM on the core clock tree.
+- The layout has to be rebuilt from the current RTL, with a buffer at each
+  scan_out and a slew margin for scan_en, and signed off again (run 07).
 - The block has one level, so flat timing across a hierarchy does not apply.
 - The RTL is not frozen, and the outline is not fixed.
 
