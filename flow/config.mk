@@ -104,6 +104,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
+# Repair keeps slews 10% under their limits, because detailed routing took
+# the scan_en tree from within its limit to 332 ps against 320.
+export SLEW_MARGIN            = 10
+
 # SDC_FILE is unset by the clock tree step, so the hook reads this copy.
 export FLOW_SDC               = $(SDC_FILE)
 

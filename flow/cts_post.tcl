@@ -56,7 +56,8 @@ foreach entry $::sram_clock_pins {
     }
 
     set buffer [odb::dbInst_create $block $leaf_master "sram_clock_leaf_$index"]
-    set output [odb::dbNet_create $block "sram_clock_leaf_$index"]
+    # A netlist cannot hold a net and a cell of one name.
+    set output [odb::dbNet_create $block "sram_clock_net_$index"]
     [$buffer findITerm A] connect $best
     [$buffer findITerm Y] connect $output
     $buffer setLocation $pin_x $pin_y

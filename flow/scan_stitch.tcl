@@ -85,11 +85,24 @@ proc stitch_chain {index flops} {
     set previous [[$flop findITerm QN] getNet]
   }
 
-  # The output port was tied low until now: move it to the last QN and drop
-  # the tie cell if nothing else uses it.
+  # The output port was tied low until now: move it to the last QN, through
+  # a buffer, and drop the tie cell if nothing else uses it.
   set tied_net [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $previous
+
+  # Port buffering ran while the port was tied, so the chain end gets a
+  # buffer of its own at the pin.
+  set pin_box [$scan_out getBBox]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "scan_out_buffer_$index"]
+  set port_net [odb::dbNet_create $block "scan_out_net_$index"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $port_net
+  $scan_out connect $port_net
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   if {$tied_net ne "NULL" && [llength [$tied_net getBTerms]] == 0} {
     set loads 0
     foreach iterm [$tied_net getITerms] {
