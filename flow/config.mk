@@ -59,12 +59,13 @@ export SYNTH_ARGS     = -noabc
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# A 2:1 outline of 207.36 x 103.68 um with a 1.08 um margin, so that the core
-# holds 3,800 sites by 376 rows (20,831 um2). The first synthesis gives
-# 8,500 um2 of cells once its 9,758 flops become scan flops, and the SRAMs
-# take 2,821 um2, which starts the core at 54% utilization.
-export DIE_AREA  = 0 0 207.36 103.68
-export CORE_AREA = 1.08 1.08 206.28 102.6
+# A 2:1 outline of 203.04 x 101.52 um with a 1.08 um margin, so that the core
+# holds 3,720 sites by 368 rows (19,959 um2). The frozen RTL enters the
+# floorplan with 10,843 um2 of scan netlist and SRAMs, which starts the core
+# at 54.3% utilization. Both sides are multiples of 2.16 um, so that rows,
+# sites and the M5 pin grid line up with the die edge.
+export DIE_AREA  = 0 0 203.04 101.52
+export CORE_AREA = 1.08 1.08 201.96 100.44
 
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
