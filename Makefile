@@ -63,8 +63,13 @@ route:
 final:
 	$(FLOW) final
 
+# The whole sign-off, then every own check on the placed and final databases.
+# A failed sign-off still runs the checks, and fails the target at the end.
 signoff: final
-	signoff run $(CONFIG)
+	status=0; \
+	signoff run $(CONFIG) || status=1; \
+	$(FLOW) -k checks checks-final || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

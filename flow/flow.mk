@@ -69,6 +69,7 @@ OPENROAD_CHECK = openroad -no_init -no_splash -threads 4 -exit
 # while signoff/pending lists its key.
 CHECK = $(PROJECT_ROOT)/scripts/run_check.sh
 
+.PHONY: review-final
 .PHONY: checks check-fanout-synth check-fanout check-slvt check-stage-balance check-floorplan check-supply check-scan-shift review-place
 checks: check-fanout-synth check-fanout check-slvt check-stage-balance check-floorplan check-supply check-scan-shift
 
@@ -87,8 +88,34 @@ check-supply:
 check-scan-shift:
 	DESIGN_FILE=$(PLACED_DB) SCAN_SHIFT_WORK=$(FLOW_WORK)/scan_shift $(CHECK) scan_shift $(PROJECT_ROOT)/scripts/check_scan_shift.sh
 
+# ----------------------------------------------------------------------------
+# Own checks on the routed and filled database
+# ----------------------------------------------------------------------------
+
+FINAL_DB   ?= $(RESULTS)/6_final.odb
+FINAL_SPEF ?= $(RESULTS)/6_final.spef
+FUNC_SDC   ?= $(PROJECT_ROOT)/constraints/isiro_vse_func.sdc
+
+.PHONY: checks-final check-fanout-final check-stage-balance-final check-scan-shift-final check-ir-sources
+checks-final: check-fanout-final check-stage-balance-final check-scan-shift-final check-ir-sources
+
+check-fanout-final:
+	DESIGN_FILE=$(FINAL_DB) $(CHECK) fanout_final $(OPENROAD_CHECK) $(PROJECT_ROOT)/scripts/check_fanout.tcl
+check-stage-balance-final:
+	DATABASE=$(FINAL_DB) SDC=$(FUNC_SDC) SPEF=$(FINAL_SPEF) \
+	  $(CHECK) stage_balance $(OPENROAD_CHECK) $(PROJECT_ROOT)/scripts/check_stage_balance.tcl
+check-scan-shift-final:
+	DESIGN_FILE=$(FINAL_DB) SCAN_SHIFT_WORK=$(FLOW_WORK)/scan_shift_final \
+	  $(CHECK) scan_shift_final $(PROJECT_ROOT)/scripts/check_scan_shift.sh
+
+# The committed IR feed points must be the ones that the routed database gives.
+check-ir-sources:
+	mkdir -p $(FLOW_WORK)/ir_sources
+	DESIGN_FILE=$(FINAL_DB) SOURCES_FILE=$(FLOW_WORK)/ir_sources/isiro_vse.sources.toml \
+	  $(OPENROAD_CHECK) $(PROJECT_ROOT)/scripts/ir_sources.tcl
+	diff $(PROJECT_ROOT)/signoff/isiro_vse.sources.toml $(FLOW_WORK)/ir_sources/isiro_vse.sources.toml
+
 # IR feed points for sign-off, from the M7 straps of the routed database
-FINAL_DB ?= $(RESULTS)/6_final.odb
 .PHONY: ir-sources
 ir-sources:
 	DESIGN_FILE=$(FINAL_DB) SOURCES_FILE=$(PROJECT_ROOT)/signoff/isiro_vse.sources.toml \
@@ -97,5 +124,12 @@ ir-sources:
 # Worst paths, congestion map and pictures of the placed design
 review-place:
 	DATABASE=$(PLACED_DB) SDC=$(PLACED_SDC) REVIEW_DIR=$(FLOW_WORK)/review/place \
+	  QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_splash -no_settings -threads 4 -gui $(FLOW_DIR)review.tcl
+
+# Worst paths at SS from the extracted parasitics, and pictures of the final
+# database
+review-final:
+	DATABASE=$(FINAL_DB) SDC=$(FUNC_SDC) SPEF=$(FINAL_SPEF) REVIEW_DIR=$(FLOW_WORK)/review/final \
 	  QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_splash -no_settings -threads 4 -gui $(FLOW_DIR)review.tcl

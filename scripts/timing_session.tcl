@@ -5,9 +5,10 @@
 # Reads the database named by the environment variable DATABASE with the SS
 # views of the three flavors and the SRAM views (and the FF views as a second
 # corner when CORNERS is "slow fast"), the constraints named by SDC (the
-# flow's by default) and, when SPEF names a file, its parasitics. Without
-# SPEF, GLOBAL_ROUTE selects estimates from the global routes and POST_CTS
-# placement estimates with propagated clocks; otherwise clocks are ideal.
+# flow's by default) and, when SPEF names a file, its parasitics with
+# propagated clocks. Without SPEF, GLOBAL_ROUTE selects estimates from the
+# global routes and POST_CTS placement estimates with propagated clocks;
+# otherwise clocks are ideal.
 
 proc require_file {path} {
   if {$path eq "" || ![file exists $path]} {
@@ -61,19 +62,26 @@ foreach corner $corners {
 }
 
 read_db $database
-read_sdc $sdc
 source [file join $platform_dir setRC.tcl]
 set_wire_rc -clock -layer M5
 
+# Parasitics
+set ::clock_tree_built 1
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   require_file $::env(SPEF)
   read_spef $::env(SPEF)
 } elseif {[info exists ::env(GLOBAL_ROUTE)]} {
-  set_propagated_clock [all_clocks]
   estimate_parasitics -global_routing
 } elseif {[info exists ::env(POST_CTS)]} {
-  set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 } else {
+  set ::clock_tree_built 0
   estimate_parasitics -placement
+}
+
+# The port budgets count from the tree's mean arrival, which the constraints
+# measure as they are read, so they come after the parasitics.
+read_sdc $sdc
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
 }
