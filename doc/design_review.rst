@@ -91,15 +91,15 @@ the top-level testbench in design.json.
      - medium
      - The flow repairs against constraints/isiro_vse_flow.sdc, which leaves
        scan_en free, and only the sign-off modes set it by case analysis.
-     - sign-off hold in mode shift at FF on the routed database (first full
-       layout pass, not run yet)
+     - sign-off hold in mode shift at FF on the routed database, +5.1 ps
+       (run 08)
    * - DR-10
      - Two-port SRAM clock pins on a shared leaf break the 60 ps clock-slew
        limit.
      - medium
      - Each SRAM clock pin gets a leaf buffer of its own after the tree.
-     - sign-off clock slew at TT after the clock tree (first full layout pass,
-       not run yet)
+     - sign-off clock slew on the routed database, 37 ps against 60 ps
+       (run 08)
    * - DR-11
      - A frame of 31 beats after a good query returns 16 beats that carry the
        good query's scores and IDs with the entry valid flag set, because the

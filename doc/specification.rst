@@ -40,7 +40,7 @@ Score latency            6 cycles, limit 9
 Pass-through latency     exactly 2 core cycles
 Beam width               ``BEAM_WIDTH`` = 24, accepted from 24 to 48
 Size                     about 50,000 placed cells and seven SRAM macros
-Outline                  207.36 x 103.68 um, to be set at RTL freeze
+Outline                  203.04 x 101.52 um (die 20,612 um2), set at RTL freeze
 ======================== ===================================================
 
 2 Clocks, resets and modes
@@ -390,27 +390,30 @@ the core later loses to a core reset sets a sticky status bit.
 -----------
 
 The outline is a 2:1 rectangle, wide east to west, sized from 54% starting
-utilization. The figures below give the trial estimate, which is set at RTL
-freeze from the synthesized area. The average cell area is an assumption for a
-mix in which about one cell in five is a scan flop (0.36 um2 for SDFHx1).
+utilization at RTL freeze. The RTL was frozen at commit 9b21e91, the last
+commit that changes rtl/. Its synthesis (flow stage 1, SS views) and the scan
+netlist that enters the floorplan give the figures below.
 
 =================================== ==============
 Item                                Value
 =================================== ==============
-placed standard cells               50,000
-assumed average cell area           0.15 um2
-standard-cell area                  7,500 um2
-SRAM macro area                     2,879 um2
-starting utilization                54%
-core area                           19,221 um2
-aspect ratio                        2:1
-trial outline                       196 x 98 um
+synthesized cells                   50,348
+synthesized standard-cell area      7,260 um2
+SRAM macro area (seven macros)      2,821 um2
+scan netlist and SRAMs at floorplan 10,843 um2
+starting utilization                54.3%
+core area                           19,959 um2
+core                                200.88 x 99.36 um
+margin                              1.08 um
+outline                             203.04 x 101.52 um
+die area                            20,612 um2
 =================================== ==============
 
-The first synthesis gave more cell area than the estimate: 8,500 um2 of
-standard cells once the flops are scan flops, plus 2,821 um2 of SRAMs. At 54%
-starting utilization this gives a core of 20,831 um2, and the outline is now
-207.36 x 103.68 um with a 1.08 um margin. It is fixed at RTL freeze.
+The starting utilization counts the scan flops, which replace the plain flops
+in the floorplan stage before any cell is placed. Both sides of the outline are
+multiples of 2.16 um, so that rows, sites and the M5 pin grid line up with the
+die edge, and 54.3% is the nearest such size to 54%. The trial estimate before
+synthesis was 196 x 98 um, from 50,000 cells of an assumed 0.15 um2 each.
 
 9.2 Regions
 -----------

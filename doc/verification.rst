@@ -61,9 +61,10 @@ specification and prints FIGURE score_latency.
 3 Mutants and coverage
 ======================
 
-signoff's mutants and coverage checks run on every landing. The run at commit
-7d089a7 caught 93.3% of the mutants over all modules and 90.0% of those in
-control logic, with 99.1% of lines and 98.5% of branches covered.
+signoff's mutants and coverage checks run on every landing. The whole sign-off
+run on the frozen RTL (run 08) caught 93.3% of the mutants over all modules and
+90.0% of those in control logic, with 99.1% of lines and 98.5% of branches
+covered.
 
 Four survivors change no port behaviour in any reachable state, and no test can
 catch them. They are listed below with the reason.
@@ -110,7 +111,13 @@ check_reset_x.sh           a copy of the RTL without the reset of result_valid, 
                            RTL before DR-13 was fixed (query_ready unknown after reset)
 check_scan_shift.sh        copies of a placed database with one chain link cut, and with
                            one clock gate's test enable tied low
+check-ir-sources (make)    a copy of signoff/isiro_vse.sources.toml with one feed point
+                           moved by 40 nm
 ========================== ================================================================
+
+The fanout, stage balance and scan shift scripts also run on the final
+database (`make -f flow/flow.mk checks-final`), the stage balance there on the
+extracted SPEF with the functional SDC.
 
 5 Known gaps
 ============
@@ -138,6 +145,6 @@ closed.
   so can hide unknowns that a gate-level run would show. It covers one
   power-up with both resets overlapping and one query.
 - The scan shift simulation (scripts/check_scan_shift.sh) runs zero-delay and
-  two-state on the placed netlist and takes each chain's length from the
-  database, so a chain stitched consistently in the wrong order still passes.
-  Capture mode and the routed database are not simulated.
+  two-state on the placed and the final netlist and takes each chain's length
+  from the database, so a chain stitched consistently in the wrong order still
+  passes. Capture mode is not simulated, and no ATPG has been run.

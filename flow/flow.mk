@@ -43,6 +43,21 @@ route:
 final:
 	$(ORFS) finish
 
+# Slew repair on the routed database, in a flow variant of its own, whose
+# final report and GDS follow from the ECO's database
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/isiro_vse/eco
+.PHONY: eco
+eco:
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_input.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_input.sdc
+	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/5_eco_input.spef
+	$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(FLOW_DIR)eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	grep -q "^ECO: worst input slew" $(FLOW_WORK)/logs/asap7/isiro_vse/eco/5_4_eco.log
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
 # Rerun one stage and let the later ones follow from it, for example
 # make -f flow/flow.mk redo-floorplan place
 redo-%:
@@ -92,8 +107,8 @@ check-scan-shift:
 # Own checks on the routed and filled database
 # ----------------------------------------------------------------------------
 
-FINAL_DB   ?= $(RESULTS)/6_final.odb
-FINAL_SPEF ?= $(RESULTS)/6_final.spef
+FINAL_DB   ?= $(ECO_RESULTS)/6_final.odb
+FINAL_SPEF ?= $(ECO_RESULTS)/6_final.spef
 FUNC_SDC   ?= $(PROJECT_ROOT)/constraints/isiro_vse_func.sdc
 
 .PHONY: checks-final check-fanout-final check-stage-balance-final check-scan-shift-final check-ir-sources
@@ -109,11 +124,12 @@ check-scan-shift-final:
 	  $(CHECK) scan_shift_final $(PROJECT_ROOT)/scripts/check_scan_shift.sh
 
 # The committed IR feed points must be the ones that the routed database gives.
+SOURCES ?= $(PROJECT_ROOT)/signoff/isiro_vse.sources.toml
 check-ir-sources:
 	mkdir -p $(FLOW_WORK)/ir_sources
 	DESIGN_FILE=$(FINAL_DB) SOURCES_FILE=$(FLOW_WORK)/ir_sources/isiro_vse.sources.toml \
 	  $(OPENROAD_CHECK) $(PROJECT_ROOT)/scripts/ir_sources.tcl
-	diff $(PROJECT_ROOT)/signoff/isiro_vse.sources.toml $(FLOW_WORK)/ir_sources/isiro_vse.sources.toml
+	diff $(SOURCES) $(FLOW_WORK)/ir_sources/isiro_vse.sources.toml
 
 # IR feed points for sign-off, from the M7 straps of the routed database
 .PHONY: ir-sources

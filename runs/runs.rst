@@ -10,7 +10,10 @@ Each run that decided something has its own record in this folder. Timing is at
 SS with the flow SDC (scan_en free), 5% OCV and 30 ps setup uncertainty, and
 comes from the flow's placement or routing estimates, not from extraction.
 Hold is at FF after the clock tree. The DRC count is the detailed router's own
-count; no DRC deck has been run.
+count, except in signoff rows, where timing, hold and DRC come from signoff's
+extraction and deck at the worst corner, and cells are its placed count. The
+global-route setup misses of runs 06 and 08 lie on scan_en paths, which only
+the flow SDC times.
 
 === ============================ =========== ========== ========== ========== =============== ===== ========== ========
 Run RTL                          Stage       WNS (ps)   TNS (ps)   Hold (ps)  Overflow        DRC   Area (um2) Cells
@@ -24,6 +27,10 @@ Run RTL                          Stage       WNS (ps)   TNS (ps)   Hold (ps)  Ov
 06  dc2ab9b, BEAM_WIDTH 24       global rt.  -0.01      -0.01      +9.3       0               n/a   11,467     58,150
 06  dc2ab9b, BEAM_WIDTH 24       det. route  n/a        n/a        n/a        n/a             0     n/a        n/a
 07  dc2ab9b, BEAM_WIDTH 24       signoff     +11.8      0          +5.5       0               0     n/a        55,214
+08  9b21e91, frozen outline      placement   +28.0      0          n/a        n/a             n/a   10,894     52,899
+08  9b21e91, frozen outline      global rt.  -39.1      -3,448.1   +9.7       0               n/a   11,457     57,975
+08  9b21e91, frozen outline      det. route  n/a        n/a        n/a        n/a             0     n/a        n/a
+08  9b21e91, frozen outline      signoff     +2.1       0          +5.1       0               0     n/a        55,094
 === ============================ =========== ========== ========== ========== =============== ===== ========== ========
 
 Between runs 02 and 03 the flow moved the pass-through port and hold buffers
