@@ -61,7 +61,7 @@ route:
 	$(FLOW) route
 
 final:
-	$(FLOW) final eco
+	$(FLOW) final
 
 # The whole sign-off, then every own check on the placed and final databases.
 # A failed sign-off still runs the checks, and fails the target at the end.

@@ -44,7 +44,8 @@ final:
 	$(ORFS) finish
 
 # Slew repair on the routed database, in a flow variant of its own, whose
-# final report and GDS follow from the ECO's database
+# final report and GDS follow from the ECO's database. It is not part of make
+# final: its re-route fixed the slews but failed DRC and LVS (run 10).
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/isiro_vse/eco
 .PHONY: eco
 eco:
@@ -107,8 +108,8 @@ check-scan-shift:
 # Own checks on the routed and filled database
 # ----------------------------------------------------------------------------
 
-FINAL_DB   ?= $(ECO_RESULTS)/6_final.odb
-FINAL_SPEF ?= $(ECO_RESULTS)/6_final.spef
+FINAL_DB   ?= $(RESULTS)/6_final.odb
+FINAL_SPEF ?= $(RESULTS)/6_final.spef
 FUNC_SDC   ?= $(PROJECT_ROOT)/constraints/isiro_vse_func.sdc
 
 .PHONY: checks-final check-fanout-final check-stage-balance-final check-scan-shift-final check-ir-sources

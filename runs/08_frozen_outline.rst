@@ -48,8 +48,9 @@ DRC, router markers          0, 0
 The slew miss is on one scan_en net. A BUFx12f placed by repair drives 87
 scan-enable pins (94 fF) across 40 um, from the multiply array to the hop
 unit's clock gates. The flow's repair held it under 288 ps at global route,
-and the detailed routes raised it to 320 ps at SS and 330 ps at FF. The fix is
-the slew ECO of run 09, on this routed database.
+and the detailed routes raised it to 320 ps at SS and 330 ps at FF. The slew ECO of runs 09 and 10 on this routed database fixed
+the slews but not cleanly (09_slew_eco.rst), so the miss stands in
+signoff/pending and run 08's layout remains the signed-off candidate.
 
 The own checks on the final database ran from `make -f flow/flow.mk
 checks-final`: fanout passes (0 datapath flops over 32 loads), all 17 chains

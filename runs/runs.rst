@@ -31,6 +31,8 @@ Run RTL                          Stage       WNS (ps)   TNS (ps)   Hold (ps)  Ov
 08  9b21e91, frozen outline      global rt.  -39.1      -3,448.1   +9.7       0               n/a   11,457     57,975
 08  9b21e91, frozen outline      det. route  n/a        n/a        n/a        n/a             0     n/a        n/a
 08  9b21e91, frozen outline      signoff     +2.1       0          +5.1       0               0     n/a        55,094
+09  run 08 + slew ECO            det. route  n/a        n/a        n/a        n/a             stop  n/a        n/a
+10  run 08 + ECO, full re-route  signoff     +3.8       0          +5.1       0               13604 n/a        55,095
 === ============================ =========== ========== ========== ========== =============== ===== ========== ========
 
 Between runs 02 and 03 the flow moved the pass-through port and hold buffers
