@@ -86,3 +86,10 @@ max = 4.0
 figure = "bench_passthrough_latency"
 min = 2
 max = 2
+
+# Outline fixed at RTL freeze: 203.04 x 101.52 um, a 2:1 rectangle from 54%
+# starting utilization of the frozen RTL
+[[goal]]
+figure = "die_area_um2"
+min = 20612.0
+max = 20613.0
