@@ -12,8 +12,10 @@ isiro-vse design review
 The plan was reviewed before design work by reviewers who had no part in it.
 They worked concrete cases through the plan and reported each fault with its
 failing case. A later review of the plan added DR-11 and DR-12, and the
-project's four-state simulation found DR-13. The table below gives each
-finding with its severity, the fix now in the specification, and the test or
+project's four-state simulation found DR-13. The change of the beam insertion
+to two stages (specification section 7) was reviewed before its RTL was
+committed, by a reviewer given only the requirements and the changed section,
+which added DR-14 to DR-21. The table below gives each finding with its severity, the fix now in the specification, and the test or
 run that covers it. A run named as a bench run is a plusargs entry of
 the top-level testbench in design.json.
 
@@ -125,3 +127,67 @@ the top-level testbench in design.json.
      - ring_rst_n, synchronized into clk, masks ENABLE in the core
        (interface 7.2).
      - scripts/check_reset_x.sh
+   * - DR-14
+     - A beam of 32 entries has entries 24 to 31 without an insert flag,
+       because the section named four flags, one per six entries.
+     - medium
+     - One insert flag for every six entries, rounded up (4 at 24 entries,
+       8 at 48), each kept (specification section 7).
+     - score pipeline bench at BEAM_WIDTH 24 (its ten runs); the same ten
+       runs pass at BEAM_WIDTH 48 in a build by hand, which is not part of
+       the committed runs
+   * - DR-15
+     - The split into S5 and S6 was not shown to meet the stage balance. S1 to
+       S4 span 563 to 681 ps, so both halves of the 913.5 ps stage must reach
+       541 ps, and the clock gate's early capture and setup stay in S6.
+     - high
+     - Stage boundaries moved as well: the last compressor level of S2 and the
+       block-carry prefix go to S3, the compare uses four 16-bit parts, and the
+       part bits are registered twice (specification section 7).
+     - four trials to the clock tree (run 11), stage-balance script on the
+       final parasitics (run 12)
+   * - DR-16
+     - A rejected frame that finishes loading while the previous query's
+       results are held back could clear the beam under the stream.
+     - remark (works)
+     - The clear of a rejected frame already waits until the previous stream
+       has ended. The rule in section 7 now says so.
+     - bench run 5 (case frames, result_ready at 60%); that a rejected frame
+       finishes while a stream is held is not shown to occur in it
+   * - DR-17
+     - The cycle in which a hop may end after the last S6 write was not given.
+       A hop end decoded in the S6 cycle would expand from the old beam.
+     - medium
+     - A hop ends at the earliest in the cycle after the S6 write (section 7).
+       The expansion request selects and the next cycle marks.
+     - score pipeline case expand (expansion in the first cycle after a
+       retire), top-level bench runs checked bit-exact against the model
+   * - DR-18
+     - A score retire and an error discard can fall in one cycle, and a counter
+       that takes one a cycle would never reach the issued count.
+     - medium
+     - The hop unit counts both in one cycle (section 7).
+     - top-level bench runs on case errors (discards); that a discard falls in
+       an S6 cycle is not shown to occur in them
+   * - DR-19
+     - A core reset with a score in S5 could leave an insert flag set, and S6
+       would then write and retire a vector of the aborted query.
+     - medium
+     - The insert flags are cleared by a core reset (section 7).
+     - top-level bench runs test=core_reset at random points; that a reset
+       falls on S5 or S6 is not shown to occur in them
+   * - DR-20
+     - The outcome of a new key equal to a stored one (the same ID twice) was
+       not stated.
+     - remark
+     - It ranks below the stored one, and cannot occur within a search,
+       because the visited bitmap lets each ID be scored once (section 7).
+     - not driven: the score pipeline cases send equal scores with different
+       IDs only
+   * - DR-21
+     - The ID copies, the flags of a new entry and the period budget were
+       unclear, and the period paragraph counted skew and uncertainty twice.
+     - remark
+     - Section 7 names the ID copies and the new entry's flags, and the period
+       paragraph counts each term once.
+     - text only

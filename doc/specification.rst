@@ -36,7 +36,7 @@ Parameter                Value
 Core clock               1.067 GHz (937.5 ps)
 Ring clock               250 MHz, asynchronous to the core clock
 Vector throughput        one 128-byte vector every 4 core cycles
-Score latency            6 cycles, limit 9
+Score latency            7 cycles, limit 9
 Pass-through latency     exactly 2 core cycles
 Beam width               ``BEAM_WIDTH`` = 24, accepted from 24 to 48
 Size                     about 50,000 placed cells and seven SRAM macros
@@ -273,7 +273,7 @@ and the model uses the same hash. ``HOP_LIMIT`` ends a search early and flags
 the results.
 
 A hop ends when its neighbor scan is done and every vector that it issued has
-retired. A vector retires when its score reaches S5, whether the beam keeps it
+retired. A vector retires when its score reaches S6, whether the beam keeps it
 or not, or when an error response discards it. A hop that issues no vector
 ends at the end of its scan. The valid and expanded flags of the beam are
 cleared at each search start.
@@ -291,24 +291,32 @@ code 32b + j by its weight. Each weight is recoded into six radix-4 signed
 digits in the read cycle and registered per lane, and the sum stays in
 carry-save form until the last beat. Both methods follow "A SPT
 Treatment to the Realization of the Sign-LMS Based Adaptive Filters"
-(section III) and from the thesis on MAC-modularization of digital filters with
+(section III) and the thesis on MAC-modularization of digital filters with
 redundant number arithmetic (section 3.3).
 
-The stages are listed below. The depths are estimates at SS and will be
-replaced by measured figures after the first placement.
+The stages are listed below. The depths are the stage delays (clock-to-output,
+logic, wire, setup, skew and uncertainty) that the stage-balance script
+measured at SS after the clock tree of trial D in run 11, with propagated
+clocks and placement parasitics. Trial D had one set of part registers, so the
+S6 figure is its shift path. The gate path is derived in the text below.
 
 ===== ====== ============================================================ ===========================
-Cycle Stage  Work                                                         Estimated depth
+Cycle Stage  Work                                                         Depth at SS
 ===== ====== ============================================================ ===========================
 1     read   buffer read of beat b, lane weight select and recode,        240 ps SRAM access plus wire
              capture register
-2     S1     partial products, two lanes (12 rows) compressed to 2 rows   550 ps
-3     S2     32 rows compressed to 5                                      470 ps
-4     S3     5 rows and the carry-save accumulator compressed to 2,       420 ps
-             cleared at beat 0
-5     S4     after beat 3, carry-propagate add with the bias,             500 ps
-             saturation, replicated score register
-6     S5     compare with every beam entry and insert                     520 ps
+2     S1     partial products, two lanes (12 rows) compressed to 2 rows   707 ps
+3     S2     32 rows compressed to 7                                      657 ps
+4     S3     7 rows and the carry-save accumulator compressed to 2,       619 ps
+             cleared at beat 0, block carries and the carry into each
+             4-bit block of the final add
+5     S4     after beat 3, carry-propagate add from the block carries     631 ps
+             with the bias, saturation, replicated score register
+6     S5     compare of the new score with every beam entry in four       623 ps
+             16-bit parts, registered as a greater and an equal bit per
+             part, in two copies
+7     S6     rank decision from the parts, shift and write of the         663 ps
+             entries (insertion), valid and expanded flags
 ===== ====== ============================================================ ===========================
 
 The main figures of the pipeline are derived as follows.
@@ -317,16 +325,34 @@ The main figures of the pipeline are derived as follows.
   one beat a cycle, so it scores one vector every 4 cycles.
 - Latency. The score latency is counted from the buffer read of a vector's
   last beat to beam insertion, with the read, capture and registered score
-  included. It is 6 cycles against a limit of 9. The next hop cannot issue
+  included. It is 7 cycles against a limit of 9. The next hop cannot issue
   until the last score lands, so every cycle of latency lengthens each hop.
-  The 3 spare cycles are about 2% of a hop of 32 vectors (128 cycles).
-- Stage balance. The worst register-to-register delays of S1 to S5 must lie
-  within 140 ps of each other at SS. The estimates span 420 ps to 550 ps,
-  which is 130 ps. Compressor levels are moved between stages to hold the
-  spread.
-- Period. The deepest stage (550 ps) leaves about 357 ps of the 907.5 ps
-  between edges (the period less the setup uncertainty) for clock skew,
-  derates and wire.
+  The 2 spare cycles are about 1.5% of a hop of 32 vectors (128 cycles).
+- Stage balance. The worst register-to-register delays of S1 to S6 must lie
+  within 140 ps of each other at SS on the final parasitics. Until run 08 the
+  compare and the write were one stage, S5, of 913.5 ps, against 563.4 ps for
+  S3. Its path ran from a score copy through the 56-bit compare to the enable
+  of an entry's clock gate. That gate's clock pin sits about 140 ps earlier
+  in the tree than the flops that launch into it, and its enable needs about
+  70 ps of setup, so the gate path costs some 210 ps beyond its logic. The
+  split puts the compare in S5 and the rank decision, the shift selects and
+  the gate enables in S6. With the compare in 8-bit parts and saturation left
+  in S4 (trial A of run 11), S5 held 528 ps and S6 735 ps. With saturation
+  moved to S5 (trial B), S3 and S4 fell to 509 and 549 ps. The stage
+  boundaries were therefore moved as well. The last compressor level of S2
+  (7 rows to 5) moved to S3, where 9 rows take as many levels as 7 did, and
+  the parallel prefix over the eight block carries moved from S4 to S3. The
+  compare uses four 16-bit parts (trial D: spread 107 ps after the tree,
+  against 164 ps with two 28-bit parts in trial C). The gate path of trial D
+  reached 726 ps, with 470 ps of logic behind the 56-load shift select, so the
+  part bits are registered twice. One copy drives only the rank decision for
+  the clock-gate enable (about 220 ps of logic, so about 480 ps with the tree
+  and setup), and the other the shift selects, whose path is then the longest
+  of S6. Compressor levels, part widths and copies are moved between stages to
+  hold the spread, never delay added.
+- Period. The stage delays include clock-to-output, setup, skew and the
+  30 ps setup uncertainty, so the deepest stage (707 ps) leaves 230 ps of the
+  937.5 ps period for derates and repair.
 - SRAM access. The 240 ps read is the 218 ps access of the typical-only macro
   model with the 10% derate that applies to such instances.
 
@@ -340,6 +366,48 @@ merge it, and each sized for at most 31 functional loads because its scan
 input adds one more. That takes at least 13 copies of each select bit and 4
 copies of the score (5 at 48 entries). The fanout script runs on the
 synthesized netlist in CI and on the placed design.
+
+The insertion takes two cycles. In S5 every entry compares its stored key with
+the key of the new score in four 16-bit parts, and registers for each part
+whether the new key is greater and whether the two are equal, once for the
+shift selects and once, kept apart, for its clock-gate enable. The key is the
+score with its sign bit inverted followed by the inverted ID, so that rank
+order (section 4.4 of the interface) is one unsigned compare. In S6 the parts
+give the rank decision of each entry, in which an invalid entry always ranks
+below the new score. Every entry at or below the new rank is written through
+its clock gate, each taking the entry above it or, at the insertion point, the
+new score. The valid and expanded flags move with the entries, and the new
+entry is valid and not expanded. A new key equal to a stored one ranks below
+it, which cannot happen within a search because the visited bitmap lets each
+ID be scored once. S6 reads the score and ID from the S4 score copies, and an
+insert flag from replicated registers, one for every six entries (4 at 24
+entries, each kept). The insert flags are cleared by a core reset, so a score
+in S5 at a reset is neither written nor retired. S6 retires the vector, and
+the hop unit counts a score retire and an error discard in the same cycle as
+two. A hop ends at the earliest in the cycle after the S6 write, when the
+entries already hold the new score.
+
+The split is correct only under the rules below. The beam unit asserts what
+each rule guarantees to it: no score in S5 while one is in S6, and no clear,
+expansion or result stream while a score is in S5 or S6. The score pipeline
+bench drives each hazard at the tightest spacing that the rules allow, and
+checks the 4-cycle spacing itself.
+
+- Two scores are at least 4 cycles apart, because a vector is four beats and
+  the array takes one beat a cycle. No score is therefore in S5 while the one
+  before it is in S6, S5 always compares with the entries as the previous
+  insertion left them, and the score copies, which are loaded only when a
+  score leaves S4, still hold the score in S6.
+- The beam is cleared only at a search start or for a rejected frame, and
+  either waits until no vector is outstanding and the previous result stream
+  has ended, so a clear never falls in S5 or S6.
+- An expansion reads and marks the beam only after the hop has ended, and a hop
+  ends only when every vector that it issued has retired in S6. The request
+  cycle selects the best unexpanded entry, and the next cycle marks it and
+  returns its ID with expand_done. No expansion request or mark is therefore
+  in S5 or S6.
+- The result stream reads the entries only after the search has ended, so no
+  result beat is taken while a score is in S5 or S6.
 
 8 Ring node
 ===========
@@ -496,9 +564,9 @@ vector throughput                      at most 4 cycles         4 cycles        
 pass-through latency                   exactly 2 cycles         2 cycles              bench figure
                                                                                       ``bench_passthrough_latency``, a locked
                                                                                       goal
-score latency                          at most 9 cycles         6 cycles              own unit bench of the score pipeline and
+score latency                          at most 9 cycles         7 cycles              own unit bench of the score pipeline and
                                                                                       an RTL assertion
-score stages S1 to S5                  within 140 ps at SS      130 ps                own script on the final parasitics
+score stages S1 to S6                  within 140 ps at SS      107 ps after the tree own script on the final parasitics
 datapath fanout after placement        at most 32 cell inputs   31 plus the scan load own script, through buffers and inverters
 SLVT cells                             at most 35% of cells                           own script on the final netlist
 scan chains, four-state reset,         as specified             17 chains             own scripts
