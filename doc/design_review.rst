@@ -15,8 +15,9 @@ failing case. A later review of the plan added DR-11 and DR-12, and the
 project's four-state simulation found DR-13. The change of the beam insertion
 to two stages (specification section 7) was reviewed before its RTL was
 committed, by a reviewer given only the requirements and the changed section,
-which added DR-14 to DR-21. The table below gives each finding with its severity, the fix now in the specification, and the test or
-run that covers it. A run named as a bench run is a plusargs entry of
+which added DR-14 to DR-21. The table below gives each finding with its
+severity, the fix now in the specification, and the test or run that covers
+it. A run named as a bench run is a plusargs entry of
 the top-level testbench in design.json.
 
 .. list-table:: Design review findings

@@ -55,8 +55,39 @@ Run Plusargs (abridged)                              Covers
 Two extra benches complete the set. tb/ring_chain_tb.sv chains eight ring nodes
 and writes and reads each engine while checking that the other seven are
 unchanged. tb/score_pipeline_tb.sv drives the multiply array and beam unit
-together, checks each score against the arithmetic of the interface
-specification and prints FIGURE score_latency.
+together at BEAM_WIDTH 24, checks each score against the arithmetic of the
+interface specification, keeps a reference beam and checks every insertion,
+and prints FIGURE score_latency (7). It expects the retire and the insertion
+exactly one cycle after a score leaves S4. Two of its runs are random, and
+eight are directed at the two-stage insertion of specification section 7,
+each placing its events at the tightest spacing that the rules allow and
+failing if it did not reach that spacing.
+
+========================= =====================================================================
+Case                      What it drives
+========================= =====================================================================
+key_parts                 keys 4 cycles apart that differ in one 8-bit slice only, and keys
+                          that win in one slice while every lower slice loses
+key_bits                  for each of the 56 key bits, the two neighbouring keys across it
+                          and a key that differs in that bit alone
+signs                     -1, 0, +1, +-2^24, both saturation limits, ties decided by ID
+order                     each score above, below or equal to the one before, up to a full
+                          beam, then drops and top inserts
+full_empty                an empty beam read back, a fill at 4-cycle spacing, the full-beam
+                          cases, a clear and one insert
+clear                     beam_clear in the first cycle after a retire and in the last cycle
+                          before the next compare
+expand                    an expansion request in the first cycle after a retire
+results                   result_start in the first cycle after a retire, with the last beat
+                          held so the next compare lands in the result_done cycle
+========================= =====================================================================
+
+Every directed case ends by reading the whole beam back through the result
+stream and an expansion of every entry. A further case, overlap, drives each
+forbidden overlap (a clear, an expansion or a result stream with a score in S5
+or S6, two scores one cycle apart, copies that disagree) and always fails. It
+is run by hand, not in the committed runs, to show the beam unit's eight
+assertions firing: all eight fired in its run at the RTL of this change.
 
 3 Mutants and coverage
 ======================
@@ -134,12 +165,19 @@ closed.
   its wrap at 2^16.
 - The mutant on snapshot_done is caught only with the ring clock slowed to
   10 MHz, which the block supports but the specification does not name.
-- Faults in the beam's ID compare of the deepest entries show only through the
-  expansion order, so the id_ties case reaches them partly.
-- The score-latency assertion in multiply_array fires at time 0 when a
-  simulation starts from random register contents, before the reset has
-  acted. Runs that start from zero, and gate-level runs, which have no
-  assertions, are not affected.
+- The beam unit's assertion insert_one_at_a_time rejects only scores one
+  cycle apart, while the specification's minimum is four. The score pipeline
+  bench checks the four. A result_start in the S6 cycle is flagged by no
+  assertion, because result_busy is still low then. It is harmless, as the
+  first beat loads after the write.
+- The directed cases clear and expand run with the next vector already in
+  the array, which is tighter than the engine as a whole can produce, and
+  key_parts reuses one ID with different scores, which the visited bitmap
+  prevents in a search. Entries below rank 16 are seen by ID only, through
+  the expansion order. The bench relies on the beam unit's handshake timing
+  (expand_done two cycles after the request), which section 7 now gives.
+- A score retire and an error discard in one cycle (DR-18), and a core reset
+  with a score in S5 or S6 (DR-19), are not shown to occur in any run.
 - The four-state reset simulation (scripts/check_reset_x.sh) runs on the RTL,
   where Icarus takes the else branch of an if whose condition is unknown and
   so can hide unknowns that a gate-level run would show. It covers one

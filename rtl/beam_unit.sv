@@ -30,22 +30,45 @@ module beam_unit #(
 
     localparam int ENTRIES_PER_COPY = 6;
     localparam int KEY_BITS         = 56;
+    localparam int PART_BITS        = 16;
+    localparam int PARTS            = (KEY_BITS + PART_BITS - 1) / PART_BITS;
     localparam int SCORE_COPIES     = (BEAM_WIDTH + 5) / 6;
     localparam int RESULT_BEATS     = 16;
 
-    // Rank compare as a balanced tree, written out because synthesis otherwise builds a ripple chain
-    function automatic logic ranks_above(input logic [KEY_BITS-1:0] a, input logic [KEY_BITS-1:0] b);
-        logic [63:0] greater;
-        logic [63:0] equal;
-        greater = {{(64 - KEY_BITS){1'b0}}, a & ~b};
-        equal   = {{(64 - KEY_BITS){1'b1}}, ~(a ^ b)};
-        for (int span = 1; span < 64; span = span * 2) begin
-            for (int i = 0; i < 64; i = i + 2 * span) begin
+    // Part compare as a balanced tree, written out because synthesis otherwise builds a ripple chain
+    function automatic logic [1:0] compare_part(input logic [PART_BITS-1:0] a, input logic [PART_BITS-1:0] b);
+        logic [PART_BITS-1:0] bit_greater;
+        logic [PART_BITS-1:0] bit_differs;
+        logic [31:0]          greater;
+        logic [31:0]          equal;
+        bit_greater = a & ~b;
+        bit_differs = a ^ b;
+        greater     = 32'(bit_greater);
+        equal       = ~32'(bit_differs);
+        for (int span = 1; span < 32; span = span * 2) begin
+            for (int i = 0; i < 32; i = i + 2 * span) begin
                 greater[i] = greater[i + span] | (equal[i + span] & greater[i]);
                 equal[i]   = equal[i + span] & equal[i];
             end
         end
-        return greater[0];
+        return {greater[0], equal[0]};
+    endfunction
+
+    // Rank decision from the registered parts, most significant part first
+    function automatic logic ranks_above(input logic [PARTS-1:0] greater, input logic [PARTS-1:0] equal);
+        logic [PARTS-1:0] part_differs;
+        logic [7:0]       part_greater;
+        logic [7:0]       part_equal;
+        part_differs = ~equal;
+        part_greater = 8'(greater);
+        part_equal   = ~8'(part_differs);
+        for (int span = 1; span < 8; span = span * 2) begin
+            for (int i = 0; i < 8; i = i + 2 * span) begin
+                part_greater[i] = part_greater[i + span] | (part_equal[i + span] & part_greater[i]);
+                part_equal[i]   = part_equal[i + span] & part_equal[i];
+            end
+        end
+        return part_greater[0];
     endfunction
 
     // ========================================================================
@@ -62,21 +85,65 @@ module beam_unit #(
     logic [BEAM_WIDTH-1:0] entry_write;
     logic [BEAM_WIDTH-1:0] expand_mark;
 
-    assign score_retire = score_valid[0];
+    // S5 compares the new score with every entry in parts, and S6 inserts it. The score copies hold their
+    // value through S6, because the next score loads them four cycles later at the earliest.
+    logic [SCORE_COPIES-1:0] insert_valid;
+
+    for (genvar copy = 0; copy < SCORE_COPIES; copy++) begin : g_insert
+        (* keep *) logic insert_copy;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (core_rst) begin
+                insert_copy <= 1'b0;
+            end else begin
+                insert_copy <= score_valid[copy];
+            end
+        end
+
+        assign insert_valid[copy] = insert_copy;
+    end
+
+    assign score_retire = insert_valid[0];
 
     for (genvar entry = 0; entry < BEAM_WIDTH; entry++) begin : g_entry
         localparam int COPY = entry / ENTRIES_PER_COPY;
 
-        logic        entry_clk;
-        logic [31:0] stored_score;
-        logic [23:0] stored_id;
+        logic                entry_clk;
+        logic [31:0]         stored_score;
+        logic [23:0]         stored_id;
+        logic [PARTS*PART_BITS-1:0] new_key;
+        logic [PARTS*PART_BITS-1:0] stored_key;
+        logic [PARTS-1:0]    part_greater;
+        logic [PARTS-1:0]    part_equal;
+        (* keep *) logic [PARTS-1:0] gate_greater;
+        (* keep *) logic [PARTS-1:0] gate_equal;
 
-        // Rank compare
+        // S5: part compare
         // Flipping the score sign bit and inverting the ID turns rank order into one unsigned compare.
-        assign new_above[entry] = ~entry_valid[entry]
-                                | ranks_above({~score_value[COPY][31], score_value[COPY][30:0], ~score_id[COPY]},
-                                              {~stored_score[31], stored_score[30:0], ~stored_id});
-        assign entry_write[entry] = score_valid[COPY] & new_above[entry];
+        assign new_key    = (PARTS * PART_BITS)'({~score_value[COPY][31], score_value[COPY][30:0], ~score_id[COPY]});
+        assign stored_key = (PARTS * PART_BITS)'({~stored_score[31], stored_score[30:0], ~stored_id});
+
+        always_ff @(posedge clk) begin
+            for (int part = 0; part < PARTS; part++) begin
+                {part_greater[part], part_equal[part]} <= compare_part(new_key[PART_BITS*part +: PART_BITS],
+                                                                       stored_key[PART_BITS*part +: PART_BITS]);
+            end
+        end
+
+        // The clock gate's enable has its own copy of the parts. Its flops then drive only the gate, whose
+        // clock pin sits early in the tree, and not the 56 shift selects of the next entry.
+        (* keep *)
+        always_ff @(posedge clk) begin
+            for (int part = 0; part < PARTS; part++) begin
+                {gate_greater[part], gate_equal[part]} <= compare_part(new_key[PART_BITS*part +: PART_BITS],
+                                                                       stored_key[PART_BITS*part +: PART_BITS]);
+            end
+        end
+
+        // S6: rank decision and write
+        assign new_above[entry]   = ~entry_valid[entry] | ranks_above(part_greater, part_equal);
+        assign entry_write[entry] = insert_valid[COPY] & (~entry_valid[entry] | ranks_above(gate_greater, gate_equal));
 
         clock_gate u_entry_gate (
             .clk         (clk),
@@ -276,11 +343,15 @@ module beam_unit #(
     always_ff @(posedge clk) begin
         if (!core_rst) begin
             copies_agree : assert (score_valid == {SCORE_COPIES{score_valid[0]}});
+            insert_copies_agree : assert (insert_valid == {SCORE_COPIES{insert_valid[0]}});
+            if (score_valid[0]) begin
+                insert_one_at_a_time : assert (!insert_valid[0]);
+            end
             if (beam_clear) begin
-                clear_without_score : assert (!score_valid[0]);
+                clear_without_score : assert (!score_valid[0] && !insert_valid[0]);
             end
             if (expand_request || expand_pending) begin
-                expand_beam_still : assert (!score_valid[0] && !beam_clear);
+                expand_beam_still : assert (!score_valid[0] && !insert_valid[0] && !beam_clear);
             end
             if (expand_pending) begin
                 expand_one_request : assert (!expand_request);
@@ -289,7 +360,7 @@ module beam_unit #(
                 result_one_stream : assert (!result_busy);
             end
             if (result_busy) begin
-                result_beam_still : assert (!score_valid[0] && !beam_clear && !expand_request);
+                result_beam_still : assert (!score_valid[0] && !insert_valid[0] && !beam_clear && !expand_request);
             end
         end
     end

@@ -285,7 +285,7 @@ module multiply_array #(
     end
 
     // ========================================================================
-    // S2: 32 rows to 5
+    // S2: 32 rows to 7
     // ========================================================================
 
     logic        reduce_valid;
@@ -298,8 +298,7 @@ module multiply_array #(
     logic [33:0] reduce_level2 [15];
     logic [33:0] reduce_level3 [10];
     logic [33:0] reduce_level4 [7];
-    logic [33:0] reduce_level5 [5];
-    logic [25:0] reduce_row [5];
+    logic [25:0] reduce_row [7];
 
     assign reduce_enable = product_valid | core_rst;
 
@@ -329,7 +328,7 @@ module multiply_array #(
         assign reduce_first[copy] = first_copy;
     end
 
-    // 32 rows to 22, 15, 10, 7, 5
+    // 32 rows to 22, 15, 10, 7
     always_comb begin
         for (int pair = 0; pair < PAIRS; pair++) begin
             reduce_in[2 * pair]     = 34'(product_sum[pair]);
@@ -355,11 +354,6 @@ module multiply_array #(
                 compress(reduce_level3[3 * i], reduce_level3[3 * i + 1], reduce_level3[3 * i + 2]);
         end
         reduce_level4[6] = reduce_level3[9];
-        for (int i = 0; i < 2; i++) begin
-            {reduce_level5[2 * i + 1], reduce_level5[2 * i]} =
-                compress(reduce_level4[3 * i], reduce_level4[3 * i + 1], reduce_level4[3 * i + 2]);
-        end
-        reduce_level5[4] = reduce_level4[6];
     end
 
     clock_gate u_reduce_gate (
@@ -371,8 +365,8 @@ module multiply_array #(
 
     // 32 lanes sum to less than 2^26
     always_ff @(posedge reduce_clk) begin
-        for (int i = 0; i < 5; i++) begin
-            reduce_row[i] <= reduce_level5[i][25:0];
+        for (int i = 0; i < 7; i++) begin
+            reduce_row[i] <= reduce_level4[i][25:0];
         end
     end
 
@@ -388,14 +382,15 @@ module multiply_array #(
     logic        accumulate_clk;
     logic [32:0] accumulate_sum;
     logic [32:0] accumulate_carry;
-    logic [7:0]  accumulate_carry_out;
-    logic [7:0]  accumulate_carry_through;
+    logic [7:0]  accumulate_carry_in;
     logic [31:0] next_generate;
     logic [31:0] next_through;
     logic [7:0]  next_carry_out;
     logic [7:0]  next_carry_through;
-    logic [33:0] accumulate_in [7];
-    logic [33:0] accumulate_level1 [5];
+    logic [7:0]  next_prefix_generate;
+    logic [7:0]  next_prefix_through;
+    logic [33:0] accumulate_in [9];
+    logic [33:0] accumulate_level1 [6];
     logic [33:0] accumulate_level2 [4];
     logic [33:0] accumulate_level3 [3];
     logic [33:0] accumulate_level4 [2];
@@ -410,29 +405,29 @@ module multiply_array #(
         end
     end
 
-    // 7 rows to 5, 4, 3, 2
+    // 9 rows to 6, 4, 3, 2
     always_comb begin
-        for (int i = 0; i < 5; i++) begin
+        for (int i = 0; i < 7; i++) begin
             accumulate_in[i] = 34'(reduce_row[i]);
         end
-        accumulate_in[5] = '0;
-        accumulate_in[6] = '0;
+        accumulate_in[7] = '0;
+        accumulate_in[8] = '0;
         for (int bit_index = 0; bit_index < 33; bit_index++) begin
             if (reduce_first[bit_index % 5]) begin
-                accumulate_in[5][bit_index] = bit_index < 32 ? bias[bit_index] : bias[31];
-                accumulate_in[6][bit_index] = OFFSET_CORRECTION[bit_index];
+                accumulate_in[7][bit_index] = bit_index < 32 ? bias[bit_index] : bias[31];
+                accumulate_in[8][bit_index] = OFFSET_CORRECTION[bit_index];
             end else begin
-                accumulate_in[5][bit_index] = accumulate_sum[bit_index];
-                accumulate_in[6][bit_index] = accumulate_carry[bit_index];
+                accumulate_in[7][bit_index] = accumulate_sum[bit_index];
+                accumulate_in[8][bit_index] = accumulate_carry[bit_index];
             end
         end
         {accumulate_level1[1], accumulate_level1[0]} = compress(accumulate_in[0], accumulate_in[1], accumulate_in[2]);
         {accumulate_level1[3], accumulate_level1[2]} = compress(accumulate_in[3], accumulate_in[4], accumulate_in[5]);
-        accumulate_level1[4] = accumulate_in[6];
+        {accumulate_level1[5], accumulate_level1[4]} = compress(accumulate_in[6], accumulate_in[7], accumulate_in[8]);
         {accumulate_level2[1], accumulate_level2[0]} =
             compress(accumulate_level1[0], accumulate_level1[1], accumulate_level1[2]);
-        accumulate_level2[2] = accumulate_level1[3];
-        accumulate_level2[3] = accumulate_level1[4];
+        {accumulate_level2[3], accumulate_level2[2]} =
+            compress(accumulate_level1[3], accumulate_level1[4], accumulate_level1[5]);
         {accumulate_level3[1], accumulate_level3[0]} =
             compress(accumulate_level2[0], accumulate_level2[1], accumulate_level2[2]);
         accumulate_level3[2] = accumulate_level2[3];
@@ -442,8 +437,9 @@ module multiply_array #(
 
     // Block carries of the final add
     // The first levels of the S4 add run here, where the stage has room. Each 4-bit block of the new
-    // accumulator pair gets the carry that it generates and the term that passes a carry through it.
-    // They are registered at every beat and used after the last one.
+    // accumulator pair gets the carry that it generates and the term that passes a carry through it, and
+    // a parallel prefix over the eight blocks gives the carry into each block. The carries are registered
+    // at every beat and used after the last one.
     always_comb begin
         next_generate = accumulate_level4[0][31:0] & accumulate_level4[1][31:0];
         next_through  = accumulate_level4[0][31:0] | accumulate_level4[1][31:0];
@@ -454,6 +450,16 @@ module multiply_array #(
                 next_carry_out[block]     = next_generate[bit_index]
                                           | (next_through[bit_index] & next_carry_out[block]);
                 next_carry_through[block] = next_through[bit_index] & next_carry_through[block];
+            end
+        end
+
+        next_prefix_generate = next_carry_out;
+        next_prefix_through  = next_carry_through;
+        for (int span = 1; span < 8; span = span * 2) begin
+            for (int block = 7; block >= span; block--) begin
+                next_prefix_generate[block] = next_prefix_generate[block]
+                                            | (next_prefix_through[block] & next_prefix_generate[block - span]);
+                next_prefix_through[block]  = next_prefix_through[block] & next_prefix_through[block - span];
             end
         end
     end
@@ -468,8 +474,7 @@ module multiply_array #(
     always_ff @(posedge accumulate_clk) begin
         accumulate_sum           <= accumulate_level4[0][32:0];
         accumulate_carry         <= accumulate_level4[1][32:0];
-        accumulate_carry_out     <= next_carry_out;
-        accumulate_carry_through <= next_carry_through;
+        accumulate_carry_in      <= next_prefix_generate;
     end
 
     // ========================================================================
@@ -480,8 +485,6 @@ module multiply_array #(
     logic [32:0] bit_generate;
     logic [32:0] bit_through;
     logic [32:0] bit_sum;
-    logic [7:0]  prefix_generate;
-    logic [7:0]  prefix_through;
     logic [8:0]  block_carry;
     logic [32:0] total;
     logic        overflow;
@@ -495,17 +498,7 @@ module multiply_array #(
         bit_through  = accumulate_sum | accumulate_carry;
         bit_sum      = accumulate_sum ^ accumulate_carry;
 
-        // Carry into each block, parallel prefix over the eight blocks
-        prefix_generate = accumulate_carry_out;
-        prefix_through  = accumulate_carry_through;
-        for (int span = 1; span < 8; span = span * 2) begin
-            for (int block = 7; block >= span; block--) begin
-                prefix_generate[block] = prefix_generate[block]
-                                       | (prefix_through[block] & prefix_generate[block - span]);
-                prefix_through[block]  = prefix_through[block] & prefix_through[block - span];
-            end
-        end
-        block_carry = {prefix_generate, 1'b0};
+        block_carry = {accumulate_carry_in, 1'b0};
 
         // Carry into each bit from its own block
         for (int bit_index = 0; bit_index < 33; bit_index++) begin
@@ -563,8 +556,11 @@ module multiply_array #(
     // Beat order and score latency checks
     // ========================================================================
 
-    // The beam inserts a score at the end of the cycle in which score_valid is high, so the latency is
-    // counted from the read cycle of beat 3 to that cycle, both included.
+    // The beam compares a score in the cycle in which score_valid is high and inserts it in the next one, so
+    // the latency is counted from the read cycle of beat 3 to the insert cycle, both included. The checks are
+    // armed by the first reset, because the counters hold random values before it.
+    logic       check_armed;
+    logic       check_compare;
     logic [7:0] check_cycle;
     logic [7:0] check_stamp [4];
     logic [1:0] check_head;
@@ -575,17 +571,29 @@ module multiply_array #(
     logic [7:0] check_age;
 
     assign check_read   = beat_valid && beat_index == 2'd3;
-    assign check_insert = score_valid[0];
+    assign check_insert = check_compare;
     assign check_age    = check_cycle - check_stamp[check_head];
+
+`ifndef SYNTHESIS
+    initial check_armed = 1'b0;
+`endif
 
     always_ff @(posedge clk) begin
         if (core_rst) begin
+            check_armed <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (core_rst) begin
+            check_compare <= 1'b0;
             check_cycle <= 8'd0;
             check_head  <= 2'd0;
             check_tail  <= 2'd0;
             check_count <= 3'd0;
         end else begin
-            check_cycle <= check_cycle + 8'd1;
+            check_compare <= score_valid[0];
+            check_cycle   <= check_cycle + 8'd1;
             if (check_read) begin
                 check_stamp[check_tail] <= check_cycle;
                 check_tail              <= check_tail + 2'd1;
@@ -598,7 +606,7 @@ module multiply_array #(
     end
 
     always_ff @(posedge clk) begin
-        if (!core_rst) begin
+        if (check_armed && !core_rst) begin
             if (beat_valid) begin
                 beat_order : assert (beat_select[0] == 4'b0001 << beat_index);
             end

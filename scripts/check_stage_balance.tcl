@@ -7,14 +7,15 @@
 # The stage delay is the clock period less the worst setup slack of the
 # stage's register-to-register paths, so it holds the clock-to-output delay,
 # the logic, the wires, the setup time, the skew and the uncertainty. The
-# worst delays of S1 to S5 must lie within 140 ps of each other.
+# worst delays of S1 to S6 must lie within 140 ps of each other.
 
 source [file join [file dirname [info script]] timing_session.tcl]
 
 set spread_limit 140.0
 
-# Registers that launch and capture each stage. S5 ends at the beam entries
-# and at the enables of their clock gates, where the insert decision lands.
+# Registers that launch and capture each stage. S5 ends at the part compare
+# registers, and S6 at the beam entries and at the enables of their clock
+# gates, where the insert decision lands.
 set multiply u_multiply_array
 set beam u_beam_unit
 set stages [list \
@@ -26,7 +27,12 @@ set stages [list \
      [list $multiply/accumulate_sum* $multiply/accumulate_carry*] \
   S4 [list $multiply/accumulate_sum* $multiply/accumulate_carry*] \
      [list $multiply/g_score*.copy_value*] \
-  S5 [list $multiply/g_score*.copy_value* $multiply/g_score*.copy_valid*] \
+  S5 [list $multiply/g_score*.copy_value* $multiply/g_score*.copy_id* $beam/g_entry*.stored_score* \
+       $beam/g_entry*.stored_id*] \
+     [list $beam/g_entry*.part_greater* $beam/g_entry*.part_equal* $beam/g_entry*.gate_greater* \
+       $beam/g_entry*.gate_equal*] \
+  S6 [list $beam/g_entry*.part_greater* $beam/g_entry*.part_equal* $beam/g_entry*.gate_greater* \
+       $beam/g_entry*.gate_equal* $beam/g_insert*.insert_copy* $beam/entry_valid*] \
      [list $beam/g_entry*.stored_score* $beam/g_entry*.stored_id* $beam/entry_valid* \
        $beam/entry_expanded* $beam/g_entry*.u_entry_gate/u_icg]]
 

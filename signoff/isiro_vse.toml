@@ -63,12 +63,25 @@ files     = ["tb/ring_host.sv", "tb/ring_chain_tb.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+seed=1"]
 
-# Score pipeline alone, with its latency
+# Score pipeline alone, with its latency, random and then directed at the
+# insertion hazards. The case overlap is left out, because it breaks the
+# insertion rules on purpose and always fails.
 [[extra_bench]]
 top       = "score_pipeline_tb"
 files     = ["tb/score_pipeline_tb.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+seed=1", "+seed=2"]
+plusargs  = [
+  "+seed=1",
+  "+seed=2",
+  "+case=key_parts",
+  "+case=key_bits +seed=6",
+  "+case=signs",
+  "+case=order",
+  "+case=full_empty +seed=3",
+  "+case=clear +seed=4",
+  "+case=expand",
+  "+case=results +seed=5",
+]
 
 # ----------------------------------------------------------------------------
 # Crossings

@@ -4,11 +4,23 @@
 
 `timescale 1ns/1ps
 
-module score_pipeline_tb;
+module score_pipeline_tb #(
+    parameter int BEAM_WIDTH = 24
+);
 
-    localparam int BEAM_WIDTH = 32;
     localparam int COPIES = (BEAM_WIDTH + 5) / 6;
+    localparam int RESULT_BEATS = 16;
+    localparam int SCORE_LATENCY = 7;
     localparam int LATENCY_LIMIT = 9;
+    localparam int SCORE_SPACING = 4;
+    localparam int EXPAND_CYCLES = 2;
+
+    // Cycles from a vector's first beat to its compare (S5) and its insertion (S6)
+    localparam int COMPARE_CYCLE = 3 + SCORE_LATENCY - 2;
+    localparam int RETIRE_CYCLE = COMPARE_CYCLE + 1;
+
+    // A planned result stream takes its last beat this many cycles after its start
+    localparam int STREAM_CYCLES = 64;
 
     // A non-blocking assignment in a task runs as a blocking one here,
     // so tasks drive their signals shortly after the edge instead.
@@ -56,6 +68,10 @@ module score_pipeline_tb;
             $display("BENCH FAIL [cycle %0d] %s", cycle, message);
     endfunction
 
+    function automatic int maximum(int a, int b);
+        return (a > b) ? a : b;
+    endfunction
+
     // ========================================================================
     // Units under test
     // ========================================================================
@@ -86,6 +102,19 @@ module score_pipeline_tb;
     logic                        result_done;
     logic                        result_busy;
 
+    // The overlap case feeds the beam its own scores to break the spacing rule
+    logic                        inject = 1'b0;
+    logic [COPIES-1:0]           inject_valid = '0;
+    logic [31:0]                 inject_value = '0;
+    logic [23:0]                 inject_id = '0;
+    logic [COPIES-1:0]           beam_score_valid;
+    logic [COPIES-1:0][31:0]     beam_score_value;
+    logic [COPIES-1:0][23:0]     beam_score_id;
+
+    assign beam_score_valid = inject ? inject_valid : score_valid;
+    assign beam_score_value = inject ? {COPIES{inject_value}} : score_value;
+    assign beam_score_id    = inject ? {COPIES{inject_id}} : score_id;
+
     multiply_array #(.BEAM_WIDTH(BEAM_WIDTH)) u_array (
         .clk          (clk),
         .core_rst     (core_rst),
@@ -106,9 +135,9 @@ module score_pipeline_tb;
         .clk              (clk),
         .core_rst         (core_rst),
         .scan_en          (1'b0),
-        .score_valid      (score_valid),
-        .score_value      (score_value),
-        .score_id         (score_id),
+        .score_valid      (beam_score_valid),
+        .score_value      (beam_score_value),
+        .score_id         (beam_score_id),
         .score_retire     (score_retire),
         .beam_clear       (beam_clear),
         .expand_request   (expand_request),
@@ -180,6 +209,60 @@ module score_pipeline_tb;
     endfunction
 
     // ========================================================================
+    // Chosen scores
+    // ========================================================================
+    // The directed cases load weights 1 and 256 in dimensions 0 and 1 and
+    // -2048 in the rest, so any score from the bias less 65,802,240 to the
+    // bias plus 65,535 has exact codes.
+    localparam longint FINE_MAX = 65535;
+    localparam longint COARSE_MAX = 126 * 255;
+
+    function automatic void directed_weights();
+        for (int d = 0; d < 128; d++)
+            weight[d] = (d == 0) ? 1 : (d == 1) ? 256 : -2048;
+    endfunction
+
+    // A pushed score asks for the largest sum of its sign, so that the ends
+    // of the range come out of saturation rather than exact.
+    function automatic void codes_for(logic [31:0] target, bit push, output logic [7:0] codes [0:127]);
+        longint sum;
+        longint coarse;
+        longint fine;
+        int     start;
+        sum = longint'($signed(target)) - query_bias;
+        if (push)
+            sum = $signed(target) < 0 ? -2048 * COARSE_MAX : FINE_MAX;
+        coarse = (sum < 0) ? (-sum + 2047) / 2048 : 0;
+        fine = sum + 2048 * coarse;
+        if (fine > FINE_MAX || coarse > COARSE_MAX)
+            fail($sformatf("bench: score %h is out of reach of bias %h", target, 32'(query_bias)));
+        for (int d = 0; d < 128; d++)
+            codes[d] = 8'h00;
+        codes[0] = 8'(fine);
+        codes[1] = 8'(fine >> 8);
+        start = random_below(126);
+        for (int k = 0; k < 126 && coarse > 0; k++) begin
+            codes[2 + (start + k) % 126] = 8'((coarse > 255) ? 255 : coarse);
+            coarse -= (coarse > 255) ? 255 : coarse;
+        end
+        if (score_of(codes) !== target)
+            fail($sformatf("bench: codes give %h instead of %h", score_of(codes), target));
+    endfunction
+
+    // Rank key: inverted sign, score, inverted ID, one unsigned compare
+    function automatic logic [55:0] key_of(logic [31:0] score, logic [23:0] id);
+        return {~score[31], score[30:0], ~id};
+    endfunction
+
+    function automatic logic [31:0] key_score(logic [55:0] key);
+        return {~key[55], key[54:24]};
+    endfunction
+
+    function automatic logic [23:0] key_id(logic [55:0] key);
+        return ~key[23:0];
+    endfunction
+
+    // ========================================================================
     // Beam model
     // ========================================================================
     int          beam_count = 0;
@@ -194,13 +277,14 @@ module score_pipeline_tb;
         return id_a < id_b;
     endfunction
 
-    function automatic void beam_insert(logic [31:0] score, logic [23:0] id);
+    // Returns the rank taken, or -1 when the score falls off a full beam
+    function automatic int beam_insert(logic [31:0] score, logic [23:0] id);
         int place;
         place = 0;
         while (place < beam_count && ranks_above(beam_score[place], beam_id[place], score, id))
             place++;
         if (place >= BEAM_WIDTH)
-            return;
+            return -1;
         for (int i = BEAM_WIDTH - 1; i > place; i--) begin
             beam_score[i] = beam_score[i - 1];
             beam_id[i] = beam_id[i - 1];
@@ -211,56 +295,428 @@ module score_pipeline_tb;
         beam_expanded[place] = 0;
         if (beam_count < BEAM_WIDTH)
             beam_count++;
+        return place;
+    endfunction
+
+    function automatic int best_unexpanded();
+        for (int i = 0; i < beam_count; i++)
+            if (!beam_expanded[i])
+                return i;
+        return -1;
+    endfunction
+
+    function automatic int unexpanded_count();
+        int count;
+        count = 0;
+        for (int i = 0; i < beam_count; i++)
+            count += beam_expanded[i] ? 0 : 1;
+        return count;
     endfunction
 
     // ========================================================================
-    // Score monitor and latency
+    // Monitor
     // ========================================================================
+    // Every check runs here on the values sampled at the clock edge, so the
+    // stimulus only drives. The overlap case turns the checks off.
+    bit          checking = 1'b1;
+
     logic [31:0] pending_score [$];
     logic [23:0] pending_id [$];
     longint      read_cycle [$];
+    int          in_flight = 0;
     int          latency_seen = -1;
     int          scores_checked = 0;
-    int          in_flight = 0;
+    int          scores_dropped = 0;
 
-    always @(posedge clk) begin
-        int latency;
-        if (!core_rst) begin
-            if (beat_valid && beat_index == 2'd3)
-                read_cycle.push_back(cycle);
-            for (int g = 1; g < COPIES; g++)
-                if (score_valid[g] !== score_valid[0] || (score_valid[0] && (score_value[g] !== score_value[0]
-                                                          || score_id[g] !== score_id[0])))
-                    fail($sformatf("score copy %0d differs from copy 0", g));
-            if (score_retire !== score_valid[0])
-                fail("score_retire differs from score_valid");
-            if (score_retire) begin
-                if (pending_score.size() == 0 || read_cycle.size() == 0) begin
-                    fail($sformatf("score %h for ID %h with no vector read", score_value[0], score_id[0]));
-                end else begin
-                    latency = int'(cycle - read_cycle.pop_front()) + 1;
-                    if (latency_seen < 0)
-                        latency_seen = latency;
-                    if (latency != latency_seen)
-                        fail($sformatf("score latency %0d, earlier %0d", latency, latency_seen));
-                    if (latency > LATENCY_LIMIT)
-                        fail($sformatf("score latency %0d above the limit of %0d", latency, LATENCY_LIMIT));
-                    if (score_value[0] !== pending_score[0] || score_id[0] !== pending_id[0])
-                        fail($sformatf("score %h for ID %h, expected %h for ID %h", score_value[0], score_id[0],
-                                       pending_score[0], pending_id[0]));
-                    beam_insert(pending_score[0], pending_id[0]);
-                    void'(pending_score.pop_front());
-                    void'(pending_id.pop_front());
-                    scores_checked++;
-                    in_flight--;
-                end
+    bit          compare_held = 1'b0;
+    logic [31:0] compare_score;
+    logic [23:0] compare_id;
+
+    longint      last_compare = -100;
+    longint      last_retire = -100;
+    longint      last_clear = -100;
+    longint      last_stream_end = -100;
+    logic [31:0] retired_score;
+    logic [23:0] retired_id;
+
+    longint      expand_due [$];
+    bit          expand_expect_found [$];
+    logic [23:0] expand_expect_id [$];
+
+    int          stream_state = 0;
+    int          stream_beats = 0;
+    longint      stream_start = 0;
+    longint      ready_hold = -1;
+    int          stream_count = 0;
+    logic [63:0] stream_expected [0:RESULT_BEATS-1];
+    bit          stream_stalled = 1'b0;
+    logic [63:0] stream_stalled_data;
+
+    // Hazard counts, each the tightest timing of its kind
+    int          tight_scores = 0;
+    int          clears_after_retire = 0;
+    int          clears_before_compare = 0;
+    int          expansions_after_retire = 0;
+    int          new_entries_expanded = 0;
+    int          compares_after_expansion = 0;
+    int          streams_after_retire = 0;
+    int          streams_with_new_entry = 0;
+    int          compares_after_stream = 0;
+
+    task automatic monitor_cycle();
+        int          place;
+        int          latency;
+        int          best;
+        logic [63:0] expected;
+
+        // Vector reads and score copies
+        if (beat_valid && beat_index == 2'd3)
+            read_cycle.push_back(cycle);
+        for (int g = 1; g < COPIES; g++)
+            if (score_valid[g] !== score_valid[0] || (score_valid[0] && (score_value[g] !== score_value[0]
+                                                      || score_id[g] !== score_id[0])))
+                fail($sformatf("score copy %0d differs from copy 0", g));
+
+        // S6: insertion and retire
+        if (score_retire !== compare_held)
+            fail(compare_held ? "no score_retire in the cycle after score_valid"
+                              : "score_retire without a score in the cycle before");
+        if (compare_held) begin
+            for (int g = 0; g < COPIES; g++)
+                if (score_value[g] !== compare_score || score_id[g] !== compare_id)
+                    fail($sformatf("score copy %0d changed before the insertion", g));
+            if (read_cycle.size() == 0) begin
+                fail("score retired with no vector read");
+            end else begin
+                latency = int'(cycle - read_cycle.pop_front()) + 1;
+                if (latency_seen < 0)
+                    latency_seen = latency;
+                if (latency != SCORE_LATENCY)
+                    fail($sformatf("score latency %0d, expected %0d", latency, SCORE_LATENCY));
+                if (latency > LATENCY_LIMIT)
+                    fail($sformatf("score latency %0d above the limit of %0d", latency, LATENCY_LIMIT));
+            end
+            place = beam_insert(compare_score, compare_id);
+            if (place < 0)
+                scores_dropped++;
+            last_retire = cycle;
+            retired_score = compare_score;
+            retired_id = compare_id;
+            scores_checked++;
+            in_flight--;
+        end
+
+        // S5: compare
+        compare_held = score_valid[0];
+        if (score_valid[0]) begin
+            if (cycle - last_compare < SCORE_SPACING)
+                fail($sformatf("scores %0d cycles apart", cycle - last_compare));
+            if (cycle - last_compare == SCORE_SPACING)
+                tight_scores++;
+            if (expand_done)
+                compares_after_expansion++;
+            if (cycle - last_stream_end == 1)
+                compares_after_stream++;
+            last_compare = cycle;
+            if (pending_score.size() == 0) begin
+                fail($sformatf("score %h for ID %h with no vector sent", score_value[0], score_id[0]));
+            end else begin
+                if (score_value[0] !== pending_score[0] || score_id[0] !== pending_id[0])
+                    fail($sformatf("score %h for ID %h, expected %h for ID %h", score_value[0], score_id[0],
+                                   pending_score[0], pending_id[0]));
+                compare_score = pending_score.pop_front();
+                compare_id = pending_id.pop_front();
             end
         end
-    end
+
+        // Beam clear
+        if (beam_clear) begin
+            if (score_valid[0] || score_retire)
+                fail("bench drove beam_clear with a score in S5 or S6");
+            if (cycle - last_retire == 1)
+                clears_after_retire++;
+            last_clear = cycle;
+            beam_count = 0;
+        end
+        if (score_valid[0] && cycle - last_clear == 1 && last_clear - last_retire == 2)
+            clears_before_compare++;
+
+        // Expansion, answered two cycles after its request
+        if (expand_done) begin
+            if (expand_due.size() == 0 || expand_due[0] != cycle) begin
+                fail("expand_done without a request two cycles before");
+            end else begin
+                if (expand_found !== expand_expect_found[0]
+                    || (expand_expect_found[0] && expand_id !== expand_expect_id[0]))
+                    fail($sformatf("expansion found %b ID %h, expected %b ID %h", expand_found, expand_id,
+                                   expand_expect_found[0], expand_expect_id[0]));
+                void'(expand_due.pop_front());
+                void'(expand_expect_found.pop_front());
+                void'(expand_expect_id.pop_front());
+            end
+        end
+        if (expand_due.size() != 0 && expand_due[0] <= cycle) begin
+            fail("no expand_done two cycles after the request");
+            void'(expand_due.pop_front());
+            void'(expand_expect_found.pop_front());
+            void'(expand_expect_id.pop_front());
+        end
+        if (expand_request) begin
+            if (score_valid[0] || score_retire)
+                fail("bench drove expand_request with a score in S5 or S6");
+            best = best_unexpanded();
+            expand_due.push_back(cycle + EXPAND_CYCLES);
+            expand_expect_found.push_back(best >= 0);
+            expand_expect_id.push_back(best >= 0 ? beam_id[best] : 24'h0);
+            if (cycle - last_retire == 1) begin
+                expansions_after_retire++;
+                if (best >= 0 && beam_id[best] == retired_id && beam_score[best] == retired_score)
+                    new_entries_expanded++;
+            end
+            if (best >= 0)
+                beam_expanded[best] = 1;
+        end
+
+        // Result stream
+        case (stream_state)
+            0: begin
+                if (result_valid || result_busy || result_done)
+                    fail($sformatf("result port valid %b busy %b done %b with no stream", result_valid,
+                                   result_busy, result_done));
+                if (result_start) begin
+                    if (score_valid[0] || score_retire)
+                        fail("bench drove result_start with a score in S5 or S6");
+                    for (int i = 0; i < RESULT_BEATS; i++)
+                        if (i < beam_count)
+                            stream_expected[i] = {beam_score[i], 5'b0, result_hop_limit, result_error, 1'b1,
+                                                  beam_id[i]};
+                        else
+                            stream_expected[i] = {32'h0, 5'b0, result_hop_limit, result_error, 1'b0, 24'h0};
+                    if (cycle - last_retire == 1) begin
+                        streams_after_retire++;
+                        for (int i = 0; i < RESULT_BEATS && i < beam_count; i++)
+                            if (beam_id[i] == retired_id && beam_score[i] == retired_score)
+                                streams_with_new_entry++;
+                    end
+                    stream_state = 1;
+                    stream_beats = 0;
+                    stream_start = cycle;
+                    stream_stalled = 1'b0;
+                    stream_count++;
+                end
+            end
+            1: begin
+                if (!result_busy)
+                    fail("result_busy low while the result stream runs");
+                if (result_done)
+                    fail("result_done before the last beat");
+                if (stream_stalled && (!result_valid || result_data !== stream_stalled_data))
+                    fail("result beat changed before it was accepted");
+                stream_stalled = result_valid && !result_ready;
+                stream_stalled_data = result_data;
+                if (result_valid && result_ready) begin
+                    expected = stream_expected[stream_beats];
+                    if (result_data !== expected)
+                        fail($sformatf("result beat %0d: %h, expected %h", stream_beats, result_data, expected));
+                    if (result_last !== (stream_beats == RESULT_BEATS - 1))
+                        fail($sformatf("result beat %0d: result_last %b", stream_beats, result_last));
+                    stream_beats++;
+                    if (stream_beats == RESULT_BEATS) begin
+                        if (ready_hold >= 0 && cycle != ready_hold)
+                            fail($sformatf("last result beat in cycle %0d, planned for %0d", cycle, ready_hold));
+                        last_stream_end = cycle;
+                        stream_state = 2;
+                    end
+                end
+            end
+            default: begin
+                if (!result_done)
+                    fail("result_done not in the cycle after the last beat");
+                if (result_busy)
+                    fail("result_busy high in the result_done cycle");
+                if (result_valid)
+                    fail("result_valid high after the last beat");
+                stream_state = 0;
+            end
+        endcase
+    endtask
+
+    always @(posedge clk)
+        if (!core_rst && checking)
+            monitor_cycle();
+
+    // ========================================================================
+    // Stimulus plan
+    // ========================================================================
+    // A plan lists what is driven in each cycle of a stretch, counted from
+    // its start. The next_* functions place each action at the earliest
+    // cycle that the insertion rules allow after the one before.
+    logic [31:0] plan_score [int];
+    logic [23:0] plan_id [int];
+    bit          plan_push [int];
+    bit          plan_clear [int];
+    bit          plan_expand [int];
+    bit          plan_results [int];
+    int          plan_ready [int];
+    int          plan_end;
+    int          beat_free;
+    int          compare_free;
+    int          control_free;
+    int          plan_retire;
+
+    function automatic void plan_reset();
+        plan_score.delete();
+        plan_id.delete();
+        plan_push.delete();
+        plan_clear.delete();
+        plan_expand.delete();
+        plan_results.delete();
+        plan_ready.delete();
+        plan_end = 0;
+        beat_free = 0;
+        compare_free = COMPARE_CYCLE;
+        control_free = 0;
+        plan_retire = -1;
+    endfunction
+
+    function automatic void next_vector(logic [31:0] score, logic [23:0] id, bit push = 1'b0);
+        int first;
+        first = maximum(beat_free, compare_free - COMPARE_CYCLE);
+        plan_score[first] = score;
+        plan_id[first] = id;
+        plan_push[first] = push;
+        beat_free = first + 4;
+        compare_free = first + COMPARE_CYCLE + SCORE_SPACING;
+        plan_retire = first + RETIRE_CYCLE;
+        plan_end = maximum(plan_end, plan_retire + 1);
+    endfunction
+
+    function automatic void next_key(logic [55:0] key);
+        next_vector(key_score(key), key_id(key));
+    endfunction
+
+    function automatic void next_clear(int after_retire);
+        int at;
+        at = maximum(plan_retire + after_retire, control_free);
+        plan_clear[at] = 1'b1;
+        control_free = at + 1;
+        compare_free = maximum(compare_free, at + 1);
+        plan_end = maximum(plan_end, at + 1);
+    endfunction
+
+    function automatic void next_expansion();
+        int at;
+        at = maximum(plan_retire + 1, control_free);
+        plan_expand[at] = 1'b1;
+        control_free = at + EXPAND_CYCLES + 1;
+        compare_free = maximum(compare_free, at + EXPAND_CYCLES);
+        plan_end = maximum(plan_end, at + EXPAND_CYCLES + 1);
+    endfunction
+
+    // The last beat is held back to a fixed cycle, so the next compare can
+    // be placed in the result_done cycle.
+    function automatic void next_results(int ready_percent);
+        int at;
+        at = maximum(plan_retire + 1, control_free);
+        plan_results[at] = 1'b1;
+        plan_ready[at] = ready_percent;
+        control_free = at + STREAM_CYCLES + 2;
+        compare_free = maximum(compare_free, at + STREAM_CYCLES + 1);
+        plan_end = maximum(plan_end, at + STREAM_CYCLES + 2);
+    endfunction
 
     // ========================================================================
     // Stimulus
     // ========================================================================
+    logic [7:0]  drive_codes [0:127];
+    logic [23:0] drive_id;
+    int          ready_percent = 100;
+
+    task automatic idle_inputs();
+        beat_valid = 1'b0;
+        beat_index = 2'(random32());
+        beat_id = 24'(random32());
+        beat_data = {8{random32()}};
+        beam_clear = 1'b0;
+        expand_request = 1'b0;
+        result_start = 1'b0;
+        result_error = 1'b0;
+        result_hop_limit = 1'b0;
+        result_ready = 1'b0;
+    endtask
+
+    task automatic expect_score(logic [23:0] id, logic [7:0] codes [0:127]);
+        pending_score.push_back(score_of(codes));
+        pending_id.push_back(id);
+        in_flight++;
+    endtask
+
+    task automatic drive_beat(int beat);
+        beat_valid = 1'b1;
+        beat_index = 2'(beat);
+        beat_id = (beat == 3) ? drive_id : 24'(random32());
+        for (int j = 0; j < 32; j++)
+            beat_data[8 * j +: 8] = drive_codes[32 * beat + j];
+    endtask
+
+    task automatic drain();
+        int waited;
+        waited = 0;
+        while (waited < 300 && checking && (in_flight != 0 || expand_due.size() != 0 || stream_state != 0)) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (checking && in_flight != 0)
+            fail($sformatf("%0d scores never came", in_flight));
+        if (checking && (expand_due.size() != 0 || stream_state != 0))
+            fail("an expansion or a result stream never ended");
+        repeat (checking ? 2 : 30) @(posedge clk);
+    endtask
+
+    task automatic run_plan();
+        longint base;
+        int     beat;
+        beat = -1;
+        #(DRIVE_DELAY);
+        base = cycle;
+        for (int k = 0; k < plan_end; k++) begin
+            idle_inputs();
+
+            // Vector beats
+            if (plan_score.exists(k)) begin
+                codes_for(plan_score[k], plan_push[k], drive_codes);
+                drive_id = plan_id[k];
+                expect_score(drive_id, drive_codes);
+                beat = 0;
+            end
+            if (beat >= 0) begin
+                drive_beat(beat);
+                beat = (beat == 3) ? -1 : beat + 1;
+            end
+
+            // Beam controls
+            beam_clear = plan_clear.exists(k);
+            expand_request = plan_expand.exists(k);
+            if (plan_results.exists(k)) begin
+                result_start = 1'b1;
+                result_error = random32() >= 32'h8000_0000;
+                result_hop_limit = random32() >= 32'h8000_0000;
+                ready_percent = plan_ready[k];
+                ready_hold = base + k + STREAM_CYCLES;
+            end
+            if (stream_state == 1 && stream_beats == RESULT_BEATS - 1)
+                result_ready = (cycle == ready_hold);
+            else
+                result_ready = random_below(100) < ready_percent;
+
+            @(posedge clk);
+            #(DRIVE_DELAY);
+        end
+        idle_inputs();
+        drain();
+        plan_reset();
+    endtask
+
     task automatic load_weights();
         for (int d = 0; d < 128; d++) begin
             @(posedge clk);
@@ -275,139 +731,52 @@ module score_pipeline_tb;
         bias = 32'(query_bias);
     endtask
 
-    task automatic pulse_clear();
-        @(posedge clk);
-        #(DRIVE_DELAY);
-        beam_clear = 1'b1;
-        @(posedge clk);
-        #(DRIVE_DELAY);
-        beam_clear = 1'b0;
-        beam_count = 0;
+    // The bias port changes only while no vector is in the array
+    task automatic set_bias(logic [31:0] value);
+        query_bias = longint'($signed(value));
+        bias = value;
+    endtask
+
+    task automatic clear_beam();
+        plan_reset();
+        next_clear(1);
+        run_plan();
     endtask
 
     // Four beats on consecutive cycles, beat 0 first
     task automatic send_vector(logic [23:0] id, logic [7:0] codes [0:127]);
-        pending_score.push_back(score_of(codes));
-        pending_id.push_back(id);
-        in_flight++;
+        expect_score(id, codes);
+        drive_codes = codes;
+        drive_id = id;
         for (int b = 0; b < 4; b++) begin
             #(DRIVE_DELAY);
-            beat_valid = 1'b1;
-            beat_index = 2'(b);
-            beat_id = (b == 3) ? id : 24'(random32());
-            for (int j = 0; j < 32; j++)
-                beat_data[8 * j +: 8] = codes[32 * b + j];
+            drive_beat(b);
             @(posedge clk);
         end
         #(DRIVE_DELAY);
-        beat_valid = 1'b0;
-        beat_index = 2'(random32());
-        beat_data = {8{random32()}};
+        idle_inputs();
     endtask
 
-    task automatic wait_scores();
-        for (int i = 0; i < 40 && in_flight != 0; i++)
-            @(posedge clk);
-        if (in_flight != 0)
-            fail($sformatf("%0d scores never came", in_flight));
-        repeat (2) @(posedge clk);
-    endtask
-
-    task automatic expand_check();
-        int best;
-        best = -1;
-        for (int i = 0; i < beam_count; i++)
-            if (!beam_expanded[i]) begin
-                best = i;
-                break;
-            end
-        @(posedge clk);
-        #(DRIVE_DELAY);
-        expand_request = 1'b1;
-        @(posedge clk);
-        #(DRIVE_DELAY);
-        expand_request = 1'b0;
-        repeat (2) @(posedge clk);
-        if (!expand_done)
-            fail("expand_done not in cycle T+2");
-        if (expand_found !== (best >= 0) || (best >= 0 && expand_id !== beam_id[best]))
-            fail($sformatf("expansion found %b ID %h, expected %b ID %h", expand_found, expand_id, best >= 0,
-                           best >= 0 ? beam_id[best] : 24'h0));
-        if (best >= 0)
-            beam_expanded[best] = 1;
-    endtask
-
-    task automatic results_check(int ready_percent);
-        logic error_flag;
-        logic limit_flag;
-        logic [63:0] expected;
-        int beat;
-        error_flag = random32() >= 32'h8000_0000;
-        limit_flag = random32() >= 32'h8000_0000;
-        @(posedge clk);
-        #(DRIVE_DELAY);
-        result_start = 1'b1;
-        result_error = error_flag;
-        result_hop_limit = limit_flag;
-        @(posedge clk);
-        #(DRIVE_DELAY);
-        result_start = 1'b0;
-        result_error = 1'b0;
-        result_hop_limit = 1'b0;
-        beat = 0;
-        for (int i = 0; i < 400 && beat < 16; i++) begin
-            result_ready = (random_below(100) < ready_percent);
-            @(posedge clk);
-            if (!result_busy)
-                fail("result_busy low while the result stream runs");
-            if (result_valid && result_ready) begin
-                if (beat < beam_count)
-                    expected = {beam_score[beat], 5'b0, limit_flag, error_flag, 1'b1, beam_id[beat]};
-                else
-                    expected = {32'h0, 5'b0, limit_flag, error_flag, 1'b0, 24'h0};
-                if (result_data !== expected)
-                    fail($sformatf("result beat %0d: %h, expected %h", beat, result_data, expected));
-                if (result_last !== (beat == 15))
-                    fail($sformatf("result beat %0d: result_last %b", beat, result_last));
-                beat++;
-            end
-            #(DRIVE_DELAY);
-        end
-        result_ready = 1'b0;
-        if (beat != 16)
-            fail($sformatf("result stream stopped after %0d beats", beat));
-        @(posedge clk);
-        if (!result_done)
-            fail("result_done not in the cycle after the last beat");
-        if (result_busy)
-            fail("result_busy high in the result_done cycle");
-        if (result_valid)
-            fail("result_valid high after the last beat");
+    // Whole beam: the best 16 with their scores, then every unexpanded ID
+    // in rank order through expansions, and one expansion that finds none
+    task automatic beam_readback();
+        int expansions;
+        expansions = unexpanded_count() + 1;
+        plan_reset();
+        next_results(random_below(2) == 0 ? 100 : 60);
+        for (int i = 0; i < expansions; i++)
+            next_expansion();
+        run_plan();
     endtask
 
     // ========================================================================
-    // Watchdog
+    // Random batches
     // ========================================================================
-    initial begin
-        #(400_000.0);
-        $display("BENCH FAIL watchdog: score pipeline run exceeded 400 us");
-        $finish;
-    end
-
-    // ========================================================================
-    // Sequence
-    // ========================================================================
-    initial begin
+    task automatic random_batches();
         logic [7:0] codes [0:127];
         logic [7:0] repeated [0:127];
         int vectors;
         int next_id;
-
-        void'($value$plusargs("seed=%d", seed));
-        random_state = random_state ^ {32'(seed), 32'(seed) * 32'h85eb_ca6b};
-        repeat (6) @(posedge clk);
-        #(DRIVE_DELAY);
-        core_rst = 1'b0;
         next_id = 1;
 
         for (int batch = 0; batch < 24; batch++) begin
@@ -441,7 +810,7 @@ module score_pipeline_tb;
                     offset[d] = 0;
             fold_query();
             load_weights();
-            pulse_clear();
+            clear_beam();
 
             // Vectors back to back and with gaps, some repeated for ties
             vectors = 8 + random_below(50);
@@ -461,24 +830,443 @@ module score_pipeline_tb;
                 if (random_below(3) == 0)
                     repeat (random_below(6)) @(posedge clk);
             end
-            wait_scores();
+            drain();
 
             // Expansions, then the result stream
+            plan_reset();
             for (int i = 0; i < 3 + random_below(4); i++)
-                expand_check();
-            results_check(batch % 2 == 0 ? 100 : 50);
+                next_expansion();
+            next_results(batch % 2 == 0 ? 100 : 50);
+            run_plan();
         end
 
         // Empty beam: no expansion and invalid entries only
-        pulse_clear();
-        expand_check();
-        results_check(100);
+        clear_beam();
+        beam_readback();
+    endtask
 
-        $display("scores checked %0d", scores_checked);
-        if (latency_seen < 0)
-            fail("no score latency measured");
-        else
+    // ========================================================================
+    // Directed cases
+    // ========================================================================
+    // Every case loads the directed weights, starts from an empty beam and
+    // ends with a readback of the whole beam.
+    task automatic directed_start(logic [31:0] bias_value);
+        directed_weights();
+        query_bias = longint'($signed(bias_value));
+        load_weights();
+        clear_beam();
+    endtask
+
+    // Keys that differ from the one before in one 8-bit part alone, then
+    // keys that win or lose in one part while every lower part goes the
+    // other way
+    task automatic case_key_parts();
+        logic [55:0] base;
+        logic [55:0] step;
+        logic [55:0] lower;
+        base = key_of(32'h4050_6070, 24'h40_5060);
+        directed_start(32'h4200_0000);
+
+        plan_reset();
+        next_key(base);
+        for (int part = 0; part < 7; part++) begin
+            step = 56'd1 << (8 * part);
+            next_key(base + step);
+            next_key(base - step);
+        end
+        run_plan();
+        beam_readback();
+
+        clear_beam();
+        plan_reset();
+        next_key(base);
+        for (int part = 0; part < 7; part++) begin
+            step = 56'd1 << (8 * part);
+            lower = step - 56'd1;
+            next_key(((base + step) & ~lower));
+            next_key(((base - step) | lower));
+        end
+        run_plan();
+        beam_readback();
+    endtask
+
+    // Neighbouring keys across every bit of the key, and keys that differ in
+    // that bit alone, so that every split of the compare into parts is
+    // crossed. Above key bit 49 a one-bit step is more than the 27-bit sum
+    // can span, so only the neighbours are sent there.
+    task automatic case_key_bits();
+        logic [63:0] prefix;
+        logic [55:0] lower;
+        logic [55:0] keys [3];
+        int          count;
+        directed_start(32'h0);
+
+        for (int b = 0; b < 56; b++) begin
+            prefix = {random32(), random32()};
+            lower = (56'd1 << b) - 56'd1;
+            keys[0] = (prefix[55:0] & ~(56'd1 << b)) | lower;
+            keys[1] = keys[0] + 56'd1;
+            keys[2] = keys[0] | (56'd1 << b);
+            count = (b == 0 || b >= 50) ? 2 : 3;
+            set_bias(key_score(keys[count - 1]));
+            clear_beam();
+
+            plan_reset();
+            for (int i = 0; i < count; i++)
+                next_key(keys[(b % 2 == 0) ? i : count - 1 - i]);
+            next_results(100);
+            run_plan();
+        end
+    endtask
+
+    // Around zero, at the most positive and at the most negative score, with
+    // ties and with saturated and exact ends
+    task automatic case_signs();
+        directed_start(32'h0100_0000);
+
+        plan_reset();
+        next_vector(32'h0000_0000, 24'h00_0010);
+        next_vector(32'hFFFF_FFFF, 24'h00_0011);
+        next_vector(32'h0000_0001, 24'h00_0012);
+        next_vector(32'hFFFF_FFFE, 24'h00_0013);
+        next_vector(32'h00FF_FFFF, 24'h00_0014);
+        next_vector(32'hFF00_0000, 24'h00_0015);
+        next_vector(32'h0000_0000, 24'h00_000F);
+        next_vector(32'hFFFF_FFFF, 24'h00_0016);
+        run_plan();
+
+        set_bias(32'h7FFF_FF00);
+        plan_reset();
+        next_vector(32'h7FFF_FFFF, 24'h80_0000, 1'b1);
+        next_vector(32'h7FFF_FFFE, 24'h00_0020);
+        next_vector(32'h7FFF_FFFF, 24'h7F_FFFF, 1'b1);
+        next_vector(32'h7FFF_FFFF, 24'hFF_FFFF, 1'b1);
+        next_vector(32'h7FFF_FFFF, 24'h00_0000, 1'b1);
+        next_vector(32'h7FFF_FF00, 24'h00_0021);
+        next_vector(32'h7FFF_FFFF, 24'h00_0001);
+        run_plan();
+
+        set_bias(32'h8000_0100);
+        plan_reset();
+        next_vector(32'h8000_0000, 24'h00_0002, 1'b1);
+        next_vector(32'h8000_0001, 24'h00_0030);
+        next_vector(32'h8000_0000, 24'hFF_FFFE, 1'b1);
+        next_vector(32'h8000_0000, 24'h00_0001);
+        next_vector(32'h8000_0100, 24'h00_0031);
+        run_plan();
+        beam_readback();
+    endtask
+
+    // Each score above, below or equal to the one before, up to a full beam
+    // and on into it
+    task automatic case_order();
+        logic [31:0] score;
+        directed_start(32'h0100_0000);
+
+        plan_reset();
+        for (int i = 0; i < 10; i++)
+            next_vector(32'h1000 * (i + 1), 24'h100 + 24'(i));
+        for (int i = 0; i < 6; i++)
+            next_vector(32'h0F00 - 32'h10 * i, 24'h200 + 24'(i));
+        score = 32'h0F00 - 32'h50;
+        for (int i = 1; i <= 4; i++)
+            next_vector(score, 24'h205 + 24'(i));
+        for (int i = 1; i <= 4; i++)
+            next_vector(score, 24'h200 - 24'(i));
+        for (int i = 24; i < BEAM_WIDTH; i++)
+            next_vector(32'h0800 - 32'(i), 24'h400 + 24'(i));
+        next_vector(32'h0000_F000, 24'h300);
+        next_vector(32'h0000_0100, 24'h301);
+        next_vector(32'h0000_0100, 24'h302);
+        next_vector(32'h0000_0100, 24'h2FF);
+        next_vector(32'h0000_F000, 24'h2FE);
+        next_vector(32'h0000_F000, 24'h2FD);
+        next_vector(32'h0000_0F00, 24'h303);
+        run_plan();
+        beam_readback();
+    endtask
+
+    // An empty beam, a beam filled at the tightest spacing, inserts and drops
+    // at its end, and a clear back to empty
+    task automatic case_full_empty();
+        logic [31:0] score;
+        logic [23:0] id;
+        int          middle;
+        directed_start(32'h0100_0000);
+        beam_readback();
+
+        plan_reset();
+        for (int i = 0; i < BEAM_WIDTH; i++)
+            next_vector(32'(random_below(32'h00FF_FFFF)), 24'h1000 + 24'(4 * i));
+        run_plan();
+
+        middle = BEAM_WIDTH / 2;
+        plan_reset();
+        score = beam_score[BEAM_WIDTH - 1];
+        id = beam_id[BEAM_WIDTH - 1];
+        next_vector(score - 1, 24'h0F_0000);
+        next_vector(score, id + 1);
+        next_vector(score, id - 1);
+        next_vector(beam_score[0] + 1, 24'h0F_0001);
+        next_vector(beam_score[0], 24'h00_0000);
+        next_vector(beam_score[middle], beam_id[middle] + 2);
+        run_plan();
+        beam_readback();
+
+        plan_reset();
+        next_vector(32'h0000_1234, 24'h0F_0002);
+        next_clear(1);
+        run_plan();
+        beam_readback();
+
+        plan_reset();
+        next_vector(32'h0000_4321, 24'h0F_0003);
+        run_plan();
+        beam_readback();
+    endtask
+
+    // A clear in the first cycle after a retire, or in the last before the
+    // next compare, with the stream of vectors going on around it
+    task automatic case_clear();
+        int leading [4] = '{3, 4, BEAM_WIDTH + 2, 2};
+        int after_retire [4] = '{1, 2, 1, 2};
+        int trailing [4] = '{3, 2, 4, 1};
+        int id;
+        directed_start(32'h0100_0000);
+        id = 24'h2000;
+
+        for (int segment = 0; segment < 4; segment++) begin
+            plan_reset();
+            for (int i = 0; i < leading[segment]; i++)
+                next_vector(32'(random_below(32'h00FF_FFFF)), 24'(id++));
+            next_clear(after_retire[segment]);
+            for (int i = 0; i < trailing[segment]; i++)
+                next_vector(32'(random_below(32'h00FF_FFFF)), 24'(id++));
+            run_plan();
+            beam_readback();
+        end
+    endtask
+
+    // An expansion in the first cycle after a retire, the next compare in the
+    // expand_done cycle
+    task automatic case_expand();
+        directed_start(32'h0100_0000);
+
+        plan_reset();
+        next_vector(32'd100, 24'h10);
+        next_expansion();
+        next_vector(32'd200, 24'h11);
+        next_expansion();
+        next_vector(32'd150, 24'h12);
+        next_expansion();
+        next_vector(32'd50, 24'h13);
+        next_expansion();
+        next_expansion();
+        next_vector(32'd300, 24'h14);
+        next_vector(32'd120, 24'h15);
+        next_expansion();
+        next_expansion();
+        next_vector(32'd150, 24'h0F);
+        next_expansion();
+        for (int i = 0; i < BEAM_WIDTH - 7; i++)
+            next_vector(32'd10 + 32'(i), 24'h100 + 24'(i));
+        next_expansion();
+        next_vector(32'd1000, 24'h16);
+        next_expansion();
+        next_vector(32'd5, 24'h17);
+        next_expansion();
+        next_vector(32'd25, 24'h18);
+        next_expansion();
+        run_plan();
+        beam_readback();
+    endtask
+
+    // A result stream started in the first cycle after a retire, the next
+    // compare in the cycle after result_done
+    task automatic case_results();
+        directed_start(32'h0100_0000);
+
+        plan_reset();
+        next_vector(32'h0000_8000, 24'h20);
+        next_results(100);
+        next_vector(32'h0000_9000, 24'h21);
+        next_results(100);
+        for (int i = 0; i < 14; i++)
+            next_vector(32'h0000_7000 - 32'h100 * i, 24'h30 + 24'(i));
+        next_results(100);
+        next_vector(32'h0000_1000, 24'h22);
+        next_results(60);
+        for (int i = 17; i < BEAM_WIDTH; i++)
+            next_vector(32'h0000_0800 - 32'(i), 24'h50 + 24'(i));
+        next_vector(32'h0000_7A00, 24'h23);
+        next_results(60);
+        next_vector(32'h0000_0001, 24'h24);
+        next_results(100);
+        run_plan();
+        beam_readback();
+    endtask
+
+    // Forbidden overlaps, which the beam unit's assertions must report. This
+    // case never passes and is run by hand only.
+    task automatic case_overlap();
+        directed_start(32'h0100_0000);
+        checking = 1'b0;
+
+        $display("overlap: beam_clear with a score in S5");
+        plan_reset();
+        next_vector(32'd100, 24'h10);
+        plan_clear[COMPARE_CYCLE] = 1'b1;
+        run_plan();
+
+        $display("overlap: beam_clear with a score in S6");
+        next_vector(32'd101, 24'h11);
+        plan_clear[RETIRE_CYCLE] = 1'b1;
+        run_plan();
+
+        $display("overlap: expand_request with a score in S5");
+        next_vector(32'd102, 24'h12);
+        plan_expand[COMPARE_CYCLE] = 1'b1;
+        run_plan();
+
+        $display("overlap: expand_request with a score in S6");
+        next_vector(32'd103, 24'h13);
+        plan_expand[RETIRE_CYCLE] = 1'b1;
+        run_plan();
+
+        $display("overlap: second expand_request one cycle after the first");
+        plan_expand[0] = 1'b1;
+        plan_expand[1] = 1'b1;
+        plan_end = 4;
+        run_plan();
+
+        $display("overlap: score in S5 during a result stream");
+        plan_results[0] = 1'b1;
+        plan_ready[0] = 100;
+        next_vector(32'd104, 24'h14);
+        plan_end = STREAM_CYCLES;
+        run_plan();
+
+        $display("overlap: result_start during a result stream");
+        plan_results[0] = 1'b1;
+        plan_ready[0] = 100;
+        plan_results[3] = 1'b1;
+        plan_ready[3] = 100;
+        plan_end = STREAM_CYCLES;
+        run_plan();
+
+        $display("overlap: two scores one cycle apart");
+        #(DRIVE_DELAY);
+        inject = 1'b1;
+        inject_valid = '1;
+        inject_value = 32'd105;
+        inject_id = 24'h15;
+        @(posedge clk);
+        #(DRIVE_DELAY);
+        inject_value = 32'd106;
+        inject_id = 24'h16;
+        @(posedge clk);
+        #(DRIVE_DELAY);
+        inject_valid = '0;
+        repeat (10) @(posedge clk);
+
+        $display("overlap: score copies that disagree");
+        #(DRIVE_DELAY);
+        inject_valid = COPIES'(1);
+        inject_value = 32'd107;
+        inject_id = 24'h17;
+        @(posedge clk);
+        #(DRIVE_DELAY);
+        inject_valid = '0;
+        repeat (10) @(posedge clk);
+        inject = 1'b0;
+        fail("case overlap drives forbidden overlaps and never passes");
+    endtask
+
+    // ========================================================================
+    // Watchdog
+    // ========================================================================
+    initial begin
+        #(400_000.0);
+        $display("BENCH FAIL watchdog: score pipeline run exceeded 400 us");
+        $finish;
+    end
+
+    // ========================================================================
+    // Sequence
+    // ========================================================================
+    task automatic run_case(string name);
+        int start_counts [9];
+        int counts [9];
+        start_counts = '{tight_scores, clears_after_retire, clears_before_compare, expansions_after_retire,
+                   new_entries_expanded, compares_after_expansion, streams_after_retire, streams_with_new_entry,
+                   compares_after_stream};
+        case (name)
+            "key_parts":  case_key_parts();
+            "key_bits":   case_key_bits();
+            "signs":      case_signs();
+            "order":      case_order();
+            "full_empty": case_full_empty();
+            "clear":      case_clear();
+            "expand":     case_expand();
+            "results":    case_results();
+            "overlap":    case_overlap();
+            default:      fail($sformatf("unknown case %s", name));
+        endcase
+        counts = '{tight_scores, clears_after_retire, clears_before_compare, expansions_after_retire,
+                   new_entries_expanded, compares_after_expansion, streams_after_retire, streams_with_new_entry,
+                   compares_after_stream};
+        for (int i = 0; i < 9; i++)
+            counts[i] -= start_counts[i];
+        if (name == "overlap")
+            return;
+        $display("case %s: scores 4 cycles apart %0d, clears after a retire %0d, clears before a compare %0d,",
+                 name, counts[0], counts[1], counts[2]);
+        $display("  expansions after a retire %0d, new entries expanded %0d, compares with expand_done %0d,",
+                 counts[3], counts[4], counts[5]);
+        $display("  streams after a retire %0d, streams with the new entry %0d, compares after a stream %0d",
+                 counts[6], counts[7], counts[8]);
+
+        // Each case must have reached the timing it was written for
+        if (counts[0] == 0)
+            fail($sformatf("case %s: no scores at the tightest spacing", name));
+        if (name == "clear" && (counts[1] == 0 || counts[2] == 0))
+            fail("case clear: a clear was not at the planned cycle");
+        if (name == "expand" && (counts[3] == 0 || counts[4] == 0 || counts[5] == 0))
+            fail("case expand: an expansion was not at the planned cycle");
+        if (name == "results" && (counts[6] == 0 || counts[7] == 0 || counts[8] == 0))
+            fail("case results: a result stream was not at the planned cycle");
+    endtask
+
+    initial begin
+        string case_list;
+        int    start;
+
+        void'($value$plusargs("seed=%d", seed));
+        random_state = random_state ^ {32'(seed), 32'(seed) * 32'h85eb_ca6b};
+        plan_reset();
+        idle_inputs();
+        repeat (6) @(posedge clk);
+        #(DRIVE_DELAY);
+        core_rst = 1'b0;
+
+        if (!$value$plusargs("case=%s", case_list)) begin
+            random_batches();
+        end else begin
+            start = 0;
+            for (int i = 0; i <= case_list.len(); i++)
+                if (i == case_list.len() || case_list[i] == ",") begin
+                    if (i > start)
+                        run_case(case_list.substr(start, i - 1));
+                    start = i + 1;
+                end
+        end
+
+        $display("scores checked %0d, dropped %0d, result streams %0d", scores_checked, scores_dropped,
+                 stream_count);
+        if (latency_seen >= 0)
             $display("FIGURE score_latency %0d", latency_seen);
+        else if (checking)
+            fail("no score latency measured");
         if (error_count != 0)
             $display("BENCH FAIL %0d failures", error_count);
         else
