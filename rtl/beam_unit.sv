@@ -114,8 +114,8 @@ module beam_unit #(
         logic [23:0]         stored_id;
         logic [PARTS*PART_BITS-1:0] new_key;
         logic [PARTS*PART_BITS-1:0] stored_key;
-        logic [PARTS-1:0]    part_greater;
-        logic [PARTS-1:0]    part_equal;
+        (* keep *) logic [PARTS-1:0] part_greater;
+        (* keep *) logic [PARTS-1:0] part_equal;
         (* keep *) logic [PARTS-1:0] gate_greater;
         (* keep *) logic [PARTS-1:0] gate_equal;
 
@@ -124,6 +124,8 @@ module beam_unit #(
         assign new_key    = (PARTS * PART_BITS)'({~score_value[COPY][31], score_value[COPY][30:0], ~score_id[COPY]});
         assign stored_key = (PARTS * PART_BITS)'({~stored_score[31], stored_score[30:0], ~stored_id});
 
+        // Both copies carry the keep attribute, because synthesis otherwise folds one into the other.
+        (* keep *)
         always_ff @(posedge clk) begin
             for (int part = 0; part < PARTS; part++) begin
                 {part_greater[part], part_equal[part]} <= compare_part(new_key[PART_BITS*part +: PART_BITS],
