@@ -369,8 +369,9 @@ synthesized netlist in CI and on the placed design.
 
 The insertion takes two cycles. In S5 every entry compares its stored key with
 the key of the new score in four 16-bit parts, and registers for each part
-whether the new key is greater and whether the two are equal, once for the
-shift selects and once, kept apart, for its clock-gate enable. The key is the
+whether the new key is greater and, above the lowest part, whether the two
+are equal. Each entry keeps two copies of these seven bits, one for the shift
+selects and one for its clock-gate enable. The key is the
 score with its sign bit inverted followed by the inverted ID, so that rank
 order (section 4.4 of the interface) is one unsigned compare. In S6 the parts
 give the rank decision of each entry, in which an invalid entry always ranks
@@ -576,3 +577,33 @@ outline and pins
 The bench measures ``bench_vector_cycles`` from the ports alone, as the slope
 of hop time against the number of vectors, in hops whose bursts return whole
 and without gaps between beats.
+
+11 Repair margins
+=================
+
+The flow repairs setup and hold after the clock tree and after global route
+with a slack margin, so that the slack which detailed routing and extraction
+take still leaves the sign-off figures positive. The margins are derived from
+the movement of the worst slack after the last repair in runs 06 to 08, listed
+below. Run 07 is the sign-off of run 06's layout.
+
+====================== ============================ ============================
+Quantity               Runs 06 and 07 (RTL dc2ab9b) Run 08 (RTL 9b21e91)
+====================== ============================ ============================
+setup after placement  n/a                          +28.0 ps (ideal clocks)
+setup after the tree   n/a                          +2.7 ps
+setup after glob. rt.  -0.01 ps                     scan_en paths only missed
+setup at sign-off, SS  +11.8 ps                     +2.1 ps
+hold after glob. rt.   +9.3 ps                      +9.7 ps
+hold at sign-off, FF   +5.5 ps                      +5.1 ps
+====================== ============================ ============================
+
+Routing and extraction took at most 0.6 ps of setup slack and 4.6 ps of hold
+slack after the last repair. The setup margin is 10 ps, twice the largest
+loss seen on either check, because the repairs time estimated parasitics. The
+hold margin is 12 ps, which covers the 4.6 ps that routing took and the 4 to
+6 ps by which a block's hold reads worse in flat timing at a top, so that at
+least 6 ps stand at the block's sign-off. Most hold buffers sit on port paths
+(2,035 of 3,372 in run 08, from the zero minimum input delay of every port
+budget), so the hold margin costs mainly port buffers. The port budgets stay
+as section 3 gives them.

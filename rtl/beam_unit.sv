@@ -114,22 +114,33 @@ module beam_unit #(
         logic [23:0]         stored_id;
         logic [PARTS*PART_BITS-1:0] new_key;
         logic [PARTS*PART_BITS-1:0] stored_key;
+        logic [1:0]                 part_compare [PARTS];
         (* keep *) logic [PARTS-1:0] part_greater;
-        (* keep *) logic [PARTS-1:0] part_equal;
+        (* keep *) logic [PARTS-1:1] part_equal;
         (* keep *) logic [PARTS-1:0] gate_greater;
-        (* keep *) logic [PARTS-1:0] gate_equal;
+        (* keep *) logic [PARTS-1:1] gate_equal;
 
         // S5: part compare
         // Flipping the score sign bit and inverting the ID turns rank order into one unsigned compare.
         assign new_key    = (PARTS * PART_BITS)'({~score_value[COPY][31], score_value[COPY][30:0], ~score_id[COPY]});
         assign stored_key = (PARTS * PART_BITS)'({~stored_score[31], stored_score[30:0], ~stored_id});
 
+        // The lowest part needs no equal bit.
+        always_comb begin
+            for (int part = 0; part < PARTS; part++) begin
+                part_compare[part] = compare_part(new_key[PART_BITS*part +: PART_BITS],
+                                                  stored_key[PART_BITS*part +: PART_BITS]);
+            end
+        end
+
         // Both copies carry the keep attribute, because synthesis otherwise folds one into the other.
         (* keep *)
         always_ff @(posedge clk) begin
             for (int part = 0; part < PARTS; part++) begin
-                {part_greater[part], part_equal[part]} <= compare_part(new_key[PART_BITS*part +: PART_BITS],
-                                                                       stored_key[PART_BITS*part +: PART_BITS]);
+                part_greater[part] <= part_compare[part][1];
+            end
+            for (int part = 1; part < PARTS; part++) begin
+                part_equal[part] <= part_compare[part][0];
             end
         end
 
@@ -138,14 +149,17 @@ module beam_unit #(
         (* keep *)
         always_ff @(posedge clk) begin
             for (int part = 0; part < PARTS; part++) begin
-                {gate_greater[part], gate_equal[part]} <= compare_part(new_key[PART_BITS*part +: PART_BITS],
-                                                                       stored_key[PART_BITS*part +: PART_BITS]);
+                gate_greater[part] <= part_compare[part][1];
+            end
+            for (int part = 1; part < PARTS; part++) begin
+                gate_equal[part] <= part_compare[part][0];
             end
         end
 
         // S6: rank decision and write
-        assign new_above[entry]   = ~entry_valid[entry] | ranks_above(part_greater, part_equal);
-        assign entry_write[entry] = insert_valid[COPY] & (~entry_valid[entry] | ranks_above(gate_greater, gate_equal));
+        assign new_above[entry]   = ~entry_valid[entry] | ranks_above(part_greater, {part_equal, 1'b1});
+        assign entry_write[entry] = insert_valid[COPY]
+                                  & (~entry_valid[entry] | ranks_above(gate_greater, {gate_equal, 1'b1}));
 
         clock_gate u_entry_gate (
             .clk         (clk),
