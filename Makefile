@@ -71,5 +71,10 @@ signoff: final
 	$(FLOW) -k checks checks-final || status=1; \
 	exit $$status
 
+# Hand-off views of the final database into build/views (flow/views.mk).
+# VIEWS_SOURCE names another results folder, such as an ECO's.
+views:
+	$(MAKE) --no-print-directory -f flow/views.mk views
+
 clean:
 	rm -rf build/*

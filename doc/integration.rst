@@ -6,26 +6,334 @@
 isiro-vse integration notes
 ===============================
 
-1 Placement in the accelerator
-==============================
+1 Design
+========
 
-The accelerator carries eight isiro-vse engines, and each one owns one
-LPDDR5X-8533 x32 channel through its memory controller. All eight are
-instances of the same hard macro. The controller sits beside the south edge,
-and the host's streams and the register ring reach the north edge.
+isiro-vse is one flat ASAP7 hard macro of 203.04 x 101.52 um with the top
+module ``isiro_vse``. The accelerator carries eight of them, and each one owns
+one LPDDR5X-8533 x32 channel through its memory controller. All eight are
+instances of the same macro. The controller sits beside the south edge, and the
+host's streams and the register ring reach the north edge.
 
 The host interface's 288-bit query and result distribution bus reaches the
 four engines east of this one through the block. It enters at ``pass_in`` on
-the west edge and leaves at ``pass_out`` on the east edge exactly two
-``clk`` cycles later. The ``pass_in`` and ``pass_out`` pins lie at equal
-heights on the two side edges, and engines placed side by side connect
-straight across. Both
-pass-through stages are fenced within 10 um of their edge, and the path
-between two engines is timed with the block's Liberty models. An instance
-whose pass-through carries nothing must still have ``pass_in`` driven, for
-example tied low.
+the west edge and leaves at ``pass_out`` on the east edge exactly two ``clk``
+cycles later. The ``pass_in`` and ``pass_out`` pins lie at equal heights on the
+two side edges, so engines placed side by side connect straight across. Both
+pass-through stages are fenced within 10 um of their edge. An instance whose
+pass-through carries nothing must still have ``pass_in`` driven, for example
+tied low.
 
-2 Memory controller
+The block uses the metal layers M1 to M7 only. Its supply pins are M7 straps,
+and M8 and M9 belong to the chip. The figures in these notes come from run 08,
+the layout built from commit d9d1508, and from its sign-off run, unless a
+section names another source.
+
+2 Hand-off views
+================
+
+2.1 Views
+---------
+
+The views below are written by ``make views`` from the final database into
+build/views. Each is listed with the way it was made.
+
+=========================== ============================================= ===========================================
+File                        View                                          Made by
+=========================== ============================================= ===========================================
+isiro_vse.gds               layout, for chip assembly, DRC and LVS        the flow's merged GDS, copied
+isiro_vse.lef               abstract for floorplan and routing            ``write_abstract_lef`` on the final database
+isiro_vse_SS.lib            timing at SS, 0.63 V, 100 C                   ``write_timing_model``, one session
+isiro_vse_FF.lib            timing at FF, 0.77 V, 0 C                     ``write_timing_model``, one session
+isiro_vse.v                 netlist without supply pins                   ``write_verilog``
+isiro_vse_pg.v              netlist with supply pins                      ``write_verilog -include_pwr_gnd``
+isiro_vse_SS.spef           parasitics at maximum RC, for the SS netlist  the flow's extraction
+isiro_vse_FF.spef           parasitics at minimum RC, for the FF netlist  the flow's extraction
+isiro_vse_MODE_CORNER.sdc   constraints of ``func`` and ``shift`` at SS   the mode's SDC read on the final database,
+                            and FF                                        written back by the timer
+=========================== ============================================= ===========================================
+
+The recipe takes about five minutes at four threads and fails when any view is
+missing or empty. It reads the database, GDS and SPEF of the folder that
+``VIEWS_SOURCE`` names, which is the base flow's results folder by default and
+can be pointed at an ECO's. The LEF and the two Liberty views are also
+committed in views/, and sign-off holds them equal to the ones that a rebuild
+writes. Their writers are deterministic, so an unchanged database gives the
+same files. ``make -f flow/views.mk views-update`` copies a new set into
+views/.
+
+2.2 Layout and abstract
+-----------------------
+
+The SRAM macros are empty cells in the GDS, because the kit's fakeram and
+fakeregfile macros have no layout. The chip's GDS merge must fill them in where
+real memories exist. The block's DRC and LVS were judged with them empty.
+
+The LEF holds the outline, each signal pin on its layer at the die edge, the
+supply pins on M7 and one obstruction over the whole outline on each of M1 to
+M7 (and on the threshold-voltage implant layers). The chip router therefore
+uses only M8 and M9 over the block. ``clk`` and ``ring_clk`` are marked as
+clock pins. The abstract carries no antenna figures.
+
+2.3 Timing views
+----------------
+
+Each Liberty view is written in an openroad session that holds only its own
+corner, because with two corners loaded the fast view gets the slow corner's
+clock-to-output delays. The session reads the final database and its SPEF
+and a constraint set of its own, with the functional clocks, ``scan_en`` left
+free and no check on the asynchronous resets. No port has a driving cell, whose
+delay would enter every arc. Each input instead takes the slew that a
+``BUFx4_ASAP7_75t_L`` gives it at that corner (46.7 ps rising on ``clk`` at SS,
+23.0 ps at FF, run 08), which a session before it measures.
+
+A view holds for each input its setup and hold checks against each clock that
+captures it, for each output its clock-to-output delay and slew as tables over
+1.44 to 92.16 fF of load, and the minimum and maximum clock insertion delay of
+``clk`` and ``ring_clk``. The pin capacitances are those of the block's own
+nets. The checks do not depend on the input slew. Because ``scan_en`` is free,
+one view serves both modes, and its checks do not depend on the clock period.
+The cell area is the outline's, 20,612.62 um2, and ``VDD`` and ``VSS`` are
+supply pins. Pins with no arc are the two resets, the constant outputs
+(``axi_araddr[6:0]``, ``axi_arlen``, ``result_data[31:27]``) and
+``axi_rresp[0]``, which nothing reads.
+
+2.4 Netlist, parasitics and constraints
+---------------------------------------
+
+The netlists hold every cell with a logic function, the 17 scan chains
+included. Taps, fillers and decaps have only supply pins and are in the GDS
+alone. ASAP7 has one set of extraction rules, so the SS and FF parasitics are
+the same extraction, written under both names so that the chip's scripts read
+them by corner.
+
+The SDC files hold each sign-off mode as the timer reads it at each corner.
+Times are in ps. The port budgets count from the mean clock arrival at the
+block's registers, which the mode SDC measures when it is read. The written
+files therefore name the register that lies nearest the mean at that corner as
+the reference pin of every port delay, so the SS and FF files differ.
+
+3 Pins
+======
+
+The signal pins lie on the edges below, listed with their layer, count and
+span along the edge. Within each group the pins run in the order given, west
+to east on the north and south edges and south to north on the side edges.
+
+================= ====== ===== ===== ================ =========================================================
+Group             Edge   Layer Pins  Span (um)        Order
+================= ====== ===== ===== ================ =========================================================
+AXI control       south  M5    67    2.32 to 46.43    ``axi_arid``, ``axi_araddr``, ``axi_arlen``,
+                                                      ``axi_arvalid``, ``axi_arready``, ``axi_rid``,
+                                                      ``axi_rresp``, ``axi_rlast``, ``axi_rvalid``,
+                                                      ``axi_rready``, each bus from bit 0
+AXI read data     south  M5    256   50.94 to 152.08  ``axi_rdata[0]`` to ``[255]``, about 0.4 um apart
+Query stream      north  M5    67    24.68 to 64.67   ``query_data[0]`` to ``[63]``, ``query_valid``,
+                                                      ``query_ready``, ``query_last``
+Scan              north  M5    35    69.42 to 95.05   ``scan_en``, ``scan_in[0]`` to ``[16]``,
+                                                      ``scan_out[0]`` to ``[16]``
+Core clock, reset north  M5    2     100.52 to 102.54 ``clk``, ``rst_n``
+Ring              north  M5    20    108.11 to 127.40 ``ring_clk``, ``ring_rst_n``, ``ring_in_data``,
+                                                      ``ring_in_valid``, ``ring_out_data``, ``ring_out_valid``
+Result stream     north  M5    67    134.36 to 182.36 ``result_data[0]`` to ``[63]``, ``result_valid``,
+                                                      ``result_ready``, ``result_last``
+Pass in           west   M6    288   60.752 to 97.488 ``pass_in[0]`` to ``[287]``, 0.128 um apart
+Pass out          east   M6    288   60.752 to 97.488 ``pass_out[0]`` to ``[287]``, 0.128 um apart
+================= ====== ===== ===== ================ =========================================================
+
+The north and south pins are 0.024 x 0.192 um rectangles on the M5 tracks
+(offset 0.012 um, pitch 0.048 um). The side pins are 0.192 x 0.032 um on M6,
+and ``pass_in[i]`` and ``pass_out[i]`` both lie at y = 60.752 + 0.128 i um.
+Every port that switches meets a buffer inside the block, as sign-off
+requires.
+
+4 Clocks, resets and power-up
+=============================
+
+4.1 Clocks
+----------
+
+The block takes two clocks, which are asynchronous to each other.
+
+=========== ========== =================================================
+Port        Frequency  Use
+=========== ========== =================================================
+clk         1.067 GHz  core, AXI, streams and pass-through
+ring_clk    250 MHz    register ring
+=========== ========== =================================================
+
+The clock insertion delays at the two clock pins are listed below for run 08.
+The minimum and maximum are those of the Liberty views, for a rising edge at
+the pin with the slew of section 2.3 and without derates. The mean is the
+mean arrival at the registers as the sign-off constraints measure it, with a
+``BUFx4_ASAP7_75t_L`` driving the pin and 5% OCV, so it includes the driver's
+own delay. The port budgets count from it.
+
+========== ====== ============= ============= ================
+Clock      Corner Minimum (ps)  Maximum (ps)  Mean at the
+                                              registers (ps)
+========== ====== ============= ============= ================
+clk        SS     183.6         287.4         260.1
+clk        FF     113.6         174.3         154.8
+ring_clk   SS     109.6         120.5         126.9
+ring_clk   FF     67.7          75.8          76.3
+========== ====== ============= ============= ================
+
+The chip's clock skew between neighboring engines counts against the outside
+share of the pass-through budget (470 ps).
+
+4.2 Resets
+----------
+
+``rst_n`` and ``ring_rst_n`` are active low and asynchronous. Each is
+synchronized by two flops inside the block in its own domain. The clock must
+run while the reset is asserted, and the reset must be held low for at least
+four cycles of its own clock (3.75 ns for ``rst_n`` and 16 ns for
+``ring_rst_n``). A reset takes effect on the second rising edge after it
+falls, and the logic leaves reset on the second rising edge after it rises.
+The pass-through stages have no reset and keep running through either reset.
+The wire from each reset pin to the first synchronizer stage takes at most
+70.8 ps (``rst_n``) and 84.4 ps (``ring_rst_n``) at SS in run 08.
+
+4.3 Power-up
+------------
+
+The block is brought up in the order below.
+
+1. The supplies are brought up with both resets held low.
+2. ``clk`` and ``ring_clk`` are started, and both resets stay low for at least
+   four cycles of their own clock.
+3. The resets are released, in either order. Until the ring registers hold
+   their reset values, the core keeps ``query_ready`` low, whichever reset is
+   released first.
+4. After ``rst_n`` is released the core clears both visited bitmaps in 256
+   ``clk`` cycles. A frame may load meanwhile, and its search waits.
+5. The host writes the scale and offset table (one ``TABLE_INDEX`` write and
+   128 ``TABLE_DATA`` writes) and the configuration registers over the ring,
+   and then sets ``CONTROL.ENABLE``.
+6. The engine accepts query frames.
+
+After a later ring reset alone, ``CONTROL.ENABLE`` must be written again. A
+core reset alone keeps the table. The effect of each reset is given in the
+interface specification, section 7.
+
+5 Port timing
+=============
+
+5.1 Budgets
+-----------
+
+The port budgets of the functional mode are listed below by group. A budget is
+an input or output delay counted from the mean clock arrival at the block's
+registers (section 4.1). An AXI input at SS must therefore reach its pin
+375 ps after the mean arrival, which is 635.1 ps after the clock edge enters
+the driver of ``clk``. The scan ports have 40% of the period in each mode, so
+4.0 ns in ``shift``.
+
+==================== ===== ======== ==== ====== ===========
+Group                Edge  Clock    Pins Budget Left inside
+==================== ===== ======== ==== ====== ===========
+AXI4 AR channel      south clk      56   375 ps 532.5 ps
+AXI4 R channel       south clk      267  375 ps 532.5 ps
+Query stream         north clk      67   515 ps 392.5 ps
+Result stream        north clk      67   515 ps 392.5 ps
+Ring                 north ring_clk 18   1.6 ns 2.37 ns
+Scan, chains 0 to 15 north clk      33   375 ps 532.5 ps
+Scan, chain 16       north ring_clk 2    1.6 ns 2.37 ns
+Pass-through in      west  clk      288  470 ps 437.5 ps
+Pass-through out     east  clk      288  470 ps 437.5 ps
+==================== ===== ======== ==== ====== ===========
+
+Every input is timed with a ``BUFx4_ASAP7_75t_L`` driver and every output
+with 5 fF of load. The time left inside is the period less the budget and the
+30 ps setup uncertainty.
+
+5.2 Read-back of the views
+--------------------------
+
+The LEF and Liberty views were read back as a chip would read them.
+``make -f flow/views.mk views-readback`` places the macro in a wrapper top
+whose ports connect straight to its pins and times it with the views at each
+corner. It times the final database of run 08 flat with its SPEF under the
+same constraints. These are the functional clocks and budgets with ``scan_en``
+free, a ``BUFx4_ASAP7_75t_L`` at every input and 5 fF at every output, with the
+budgets counted from the clock edge at the clock pin. The input arrivals and
+the output required times are then equal in both, and the difference in slack
+at each port is what the views carry differently from the layout.
+
+The tables give the range of that difference over each group of ports, as the
+views' slack less the flat slack, so that a positive figure means that the
+views are optimistic. The first table takes the sign-off derates (5% OCV, 10%
+on the SRAMs), as the chip's own timing would.
+
+=========== ===== ============== =============== ============== =============
+Group       Ports SS setup (ps)  SS hold (ps)    FF setup (ps)  FF hold (ps)
+=========== ===== ============== =============== ============== =============
+AXI in      266   +18.2 to +35.0 +10.4 to +13.7  +11.2 to +21.0 +5.2 to +7.6
+AXI out     41    -4.7 to -0.9   +15.4 to +27.1  -3.5 to +2.0   +5.3 to +14.6
+Streams in  67    +21.6 to +31.0 +11.5 to +13.1  +13.0 to +19.7 +6.1 to +6.6
+Streams out 62    -4.7 to -3.8   +16.0 to +124.9 -3.5 to -2.7   +8.9 to +65.6
+Pass in     288   +21.7 to +24.7 +12.8 to +15.7  +13.0 to +14.6 +6.5 to +8.0
+Pass out    288   -4.6 to -3.8   +15.3 to +17.6  -3.4 to -2.8   +8.6 to +10.0
+Scan in     17    +16.0 to +23.8 +12.5 to +16.1  +9.3 to +15.9  +6.3 to +9.0
+Scan out    16    -4.8 to -4.6   +14.7 to +33.0  -3.4 to -3.0   +8.7 to +20.0
+Ring in     10    +13.3 to +34.2 +5.4 to +14.6   +8.3 to +20.8  +2.2 to +8.8
+Ring out    10    -4.3 to -1.9   +12.2 to +13.8  -3.1 to -0.7   +5.7 to +7.3
+=========== ===== ============== =============== ============== =============
+
+Without derates the views follow the layout closely except for hold at the
+outputs, as the second table shows.
+
+=========== ===== ============= =============== ============= =============
+Group       Ports SS setup (ps) SS hold (ps)    FF setup (ps) FF hold (ps)
+=========== ===== ============= =============== ============= =============
+AXI in      266   +3.2 to +5.1  -4.5 to -2.7    +2.2 to +3.7  -3.4 to -2.0
+AXI out     41    -4.5 to -0.8  +16.2 to +28.6  -3.3 to +1.9  +5.6 to +15.4
+Streams in  67    +4.6 to +5.1  -4.5 to -3.9    +3.4 to +3.7  -3.4 to -3.0
+Streams out 62    -4.5 to -3.6  +16.9 to +131.4 -3.3 to -2.5  +9.4 to +69.0
+Pass in     288   +4.3 to +5.1  -4.4 to -3.7    +3.1 to +3.7  -3.4 to -2.7
+Pass out    288   -4.4 to -3.6  +16.1 to +18.6  -3.2 to -2.6  +9.1 to +10.6
+Scan in     17    +1.5 to +5.2  -4.6 to -0.7    +0.7 to +3.7  -3.4 to -0.5
+Scan out    16    -4.6 to -4.3  +15.4 to +34.8  -3.2 to -2.8  +9.2 to +21.0
+Ring in     10    -4.2 to +4.4  -4.0 to +4.4    -2.4 to +3.2  -3.1 to +2.5
+Ring out    10    -4.0 to -1.8  +12.9 to +14.5  -2.9 to -0.7  +6.0 to +7.7
+=========== ===== ============= =============== ============= =============
+
+The remaining 3 to 5 ps come from the pin capacitance, which the chip's timing
+treats as one lumped load where the layout has a resistive wire. The scan
+input group covers ``scan_en`` and ``scan_in[15:0]``, and the ring groups
+include ``scan_in[16]`` and ``scan_out[16]``.
+
+5.3 What the views do not carry
+-------------------------------
+
+The timing views leave out the items below. The chip's timing with the views
+must keep the margins named here, and the chip is signed off flat with the
+netlist and the SPEF.
+
+- On-chip variation inside the block. ``write_timing_model`` drops every
+  derate, the 5% OCV and the 10% of the typical-only SRAM models alike. The
+  views are then optimistic by up to 35.0 ps of setup and 16.1 ps of hold at
+  the inputs at SS, and by up to 21.0 ps and 9.0 ps at FF.
+- The earliest clock-to-output path. Each output carries only its latest
+  path, so hold at the chip's receiving registers is optimistic by the spread
+  between the two. Without derates it is 131.4 ps at SS and 69.0 ps at FF for
+  ``query_ready``, up to 34.8 ps and 21.0 ps for the other outputs, and
+  18.6 ps and 10.6 ps on the pass-through.
+- The crossings between ``clk`` and ``ring_clk``. They lie inside the block,
+  and the views hold no arc from one clock to the other. The chip must treat
+  the two clocks as asynchronous. ``scan_en`` carries checks against both.
+- The asynchronous resets. Their pins carry no arc, and the one-cycle bound of
+  the sign-off constraints covers only the wire inside (section 4.2).
+- The clock-gate checks. The enables of the block's clock gates are inside,
+  and only ``scan_en`` reaches them from a port, through the checks that its
+  pin carries.
+- Input slew. The checks hold for the slews of section 2.3. A weaker driver at
+  a pin than a ``BUFx4_ASAP7_75t_L`` lengthens the first stage inside, which
+  the views do not show.
+- Power. The views carry no power figures (section 9).
+
+6 Memory controller
 ===================
 
 The block has an AR and an R channel only. Every request is a 128-byte read
@@ -62,7 +370,7 @@ The block issues no writes. The controller's write address and write data
 valid inputs from this port must be tied low, and its write response ready
 input high.
 
-3 Query and result streams
+7 Query and result streams
 ==========================
 
 Both streams are 64-bit valid/ready ports on ``clk``. A query frame is 32
@@ -72,7 +380,7 @@ beats with ``query_last`` on the last, and a result stream is 16 beats with
 half result stream. During the reset ``query_ready`` and ``result_valid`` are
 low.
 
-4 Register ring
+8 Register ring
 ===============
 
 The ring is an 8-bit daisy chain on ``ring_clk`` with no back-pressure. The
@@ -113,80 +421,115 @@ A refused write changes nothing and must be sent again. When
 ``STATUS.WRITE_LOST`` is set, a core reset met a pending table write, and the
 host must write that row again.
 
-5 Clocks and resets
-===================
-
-The block takes two clocks, which are asynchronous to each other.
-
-=========== ========== =================================================
-Port        Frequency  Use
-=========== ========== =================================================
-clk         1.067 GHz  core, AXI, streams and pass-through
-ring_clk    250 MHz    register ring
-=========== ========== =================================================
-
-Port budgets count from the mean clock arrival at the block's registers. The
-chip's clock skew between neighboring engines counts against the outside share
-of the pass-through budget (470 ps).
-
-``rst_n`` and ``ring_rst_n`` are active low and asynchronous. Each is
-synchronized by two flops inside the block in its own domain. The clock must
-run while the reset is asserted, and the reset must be held low for at least
-four cycles of its own clock (3.75 ns for ``rst_n`` and 16 ns for
-``ring_rst_n``). A reset takes effect on the second rising edge after it falls,
-and the logic leaves reset on the second rising edge after it rises. The
-pass-through stages have no reset and keep running through either reset.
-
-6 Scan
+9 Scan
 ======
 
-The block has 17 scan chains, which are stitched into the hand-off netlist.
-Chains 0 to 15 run on ``clk`` and chain 16 on ``ring_clk``.
+The block has 17 scan chains of ASAP7 SDFH flops, stitched into the hand-off
+netlist. They are listed below as stitched in run 08. SDFH has only an
+inverting output, so every link inverts, and a chain inverts as a whole when
+it holds an odd number of flops.
+
+================= ========== ============== ================
+Chains            Clock      Flops each     Chain output
+================= ========== ============== ================
+0 to 14, even     clk        573            inverted
+1 to 15, odd      clk        574            not inverted
+16                ring_clk   345            inverted
+================= ========== ============== ================
+
+The scan ports are listed below.
 
 =============== ====== ===== ==========================================
 Port            Dir    Width Use
 =============== ====== ===== ==========================================
 scan_en         in     1     shift enable, low in functional mode
-scan_in         in     17    chain inputs
-scan_out        out    17    chain outputs
+scan_in         in     17    chain inputs, chain 16 on ``ring_clk``
+scan_out        out    17    chain outputs, chain 16 on ``ring_clk``
 =============== ====== ===== ==========================================
 
 The block is timed in two modes. In ``func`` the clocks run at full rate with
 ``scan_en`` low. In ``shift`` both clocks run at 100 MHz with ``scan_en``
-high. The scan ports have budgets of 40% of the period in each mode.
+high, so a load of the longest chain takes 574 cycles (5.74 us). The clock
+gates' test enable is ``scan_en``, so every gated flop is clocked in shift.
+All 17 chains shift in simulation of the final netlist of run 08.
 
-7 Power
-=======
+10 Power grid
+=============
 
-The block's supply pins are its M7 straps. It uses nothing above M7, and M8
-and M9 belong to the chip. The chip's M8 straps must cross the block's M7
-straps at least every 20 um for each rail. The block's static IR drop of at
-most 3% per rail is judged with its sources at those crossings, and a wider
-pitch invalidates that figure. The block's share of the drop is counted from the
-crossings, and the chip's own drop above them adds to it.
+The block's supply pins are its 38 M7 straps, which run north to south over
+the core from y = 1.071 um to y = 100.449 um. Each is 0.544 um wide, and the
+straps of each rail lie 10.8 um apart. Their centres are listed below for
+k = 0 to 18.
 
-The IR figure assumes 2 mW for each of the seven SRAM macros. The power of the
-whole block is measured on the final netlist with a sustained workload and is
-given in the run records.
+===== ==================== ========================
+Rail  M7 strap centres     Assumed M8 strap centres
+===== ==================== ========================
+VDD   x = 3.752 + 10.8 k   y = 5.76, 25.76, 45.76,
+                           65.76, 85.76
+VSS   x = 3.080 + 10.8 k   y = 15.76, 35.76, 55.76,
+                           75.76, 95.76
+===== ==================== ========================
 
-8 Hand-off views
-================
+The chip's M8 straps run east to west across the block and must land on the
+M7 pins with vias at their crossings, at least every 20 um for each rail. The
+block's static IR drop is judged with a source at each crossing of the
+assumed M8 straps above, 95 for each rail, and was 1.82% (12.7 mV) on VSS and
+1.35% (9.43 mV) on VDD in run 08, against 3%. A wider pitch invalidates that
+figure. The block's share of the drop is counted from the crossings, and the
+chip's own drop above them adds to it.
 
-The views below are delivered for chip integration.
+11 Power
+========
 
-========================= ==============================================================
-View                      Used for
-========================= ==============================================================
-GDS                       chip assembly, DRC and LVS
-LEF                       chip floorplan and routing, with the outline, the pins and the
-                          obstructions on M1 to M7
-Liberty, SS               setup timing of the chip at SS, 0.63 V, 100 C
-Liberty, FF               hold timing of the chip at FF
-netlist                   chip simulation, equivalence and flat timing
-SPEF                      extracted parasitics for flat timing with the netlist
-SDC                       the block's clocks, modes and port budgets
-========================= ==============================================================
+The block's power on the bench's sustained workload is listed below, from the
+sign-off power check of run 08 at TT, with the activity of the workload run
+simulated without cell delays.
 
-The SRAM macros have a typical view only, and sign-off times them at SS and
-FF with a 10% derate. Every timing figure that rests on these models, in the
-Liberty views and in the run records, is therefore an estimate.
+======================== ============
+Part                     Power (mW)
+======================== ============
+clock tree               5.28
+registers                6.66
+combinational logic      7.35
+SRAM macros, estimate    46.5
+Total                    65.8
+======================== ============
+
+The SRAM figure is an estimate, because the macros have typical-only Liberty
+views at 0.7 V and 25 C. It is made of two parts, listed below. The Liberty
+views charge a fixed 1.345 pJ to every edge of each clock pin, whatever the
+macro does, which is 2.87 mW per clock pin at 1.067 GHz, and each macro adds
+0.129 mW of leakage. The sign-off limits then add to each macro the 2 mW that
+the specification assumes.
+
+==================== ===== ============ ============== ============== ===========
+Macro                Count Clock pins   From Liberty,  Assumed, each  All (mW)
+                           each         each (mW)      (mW)
+==================== ===== ============ ============== ============== ===========
+fakeram7_256x32      1     1            3.00           2.0            5.0
+fakeram_256x64       2     1            3.00           2.0            10.0
+fakeregfile_128x64   4     2            5.89           2.0            31.6
+Total                7                                                46.5
+==================== ===== ============ ============== ============== ===========
+
+The power grid was sized for the specification's 2 mW for each macro (14 mW
+for the seven). The IR check of run 08 took each macro's figure from the table
+above, 46.5 mW for the seven, so the drop of section 10 was judged with more
+SRAM current than the grid was sized for. Real memories will replace both
+figures. The block's power must be taken from the netlist and SPEF with the
+chip's own activity, because the timing views carry none.
+
+12 Items not signed off
+=======================
+
+**The block is not signed off.** The items below are open in run 08 and
+listed in the sign-off configuration's pending list.
+
+- Score stage balance. The worst register-to-register delays of stages S1 to
+  S5 spread over 350.1 ps at SS on the extracted parasitics, against 140 ps.
+  The beam insertion (S5) is the longest stage.
+- Scan-enable slew. 24 scan-enable pins of clock gates reach up to 330.5 ps
+  at FF, against the 320 ps limit.
+
+Every figure that rests on the SRAM models (their timing, power and IR drop)
+is an estimate, because the models are typical-only.

@@ -49,6 +49,8 @@ proc count_loads {net} {
   return $loads
 }
 
+# A flat netlist read from Verilog keeps the dividers in its names escaped
+# (u_core_reset_sync\/data_out), so names are matched without backslashes.
 set results {}
 set flops 0
 foreach inst [$block getInsts] {
@@ -58,7 +60,7 @@ foreach inst [$block getInsts] {
   incr flops
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend results [list [count_loads [$iterm getNet]] [$inst getName]]
+      lappend results [list [count_loads [$iterm getNet]] [string map {\\ ""} [$inst getName]]]
     }
   }
 }
