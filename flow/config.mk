@@ -100,10 +100,12 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Hold is repaired to 10 ps beyond the 8 ps uncertainty, because extraction
-# and routing move short paths by a few ps.
-export HOLD_SLACK_MARGIN      = 10
-export SETUP_SLACK_MARGIN     = 0
+# The repair margins are the specification's (section 11, Repair margins):
+# the slack that routing and extraction took after the last repair in runs
+# 06 to 08, with room for the block's hold reading worse in flat timing at a
+# top.
+export HOLD_SLACK_MARGIN      = 12
+export SETUP_SLACK_MARGIN     = 10
 
 # Repair keeps slews 10% under their limits, because detailed routing took
 # the scan_en tree from within its limit to 332 ps against 320.
