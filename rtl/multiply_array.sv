@@ -574,9 +574,8 @@ module multiply_array #(
     assign check_insert = check_compare;
     assign check_age    = check_cycle - check_stamp[check_head];
 
-`ifndef SYNTHESIS
+    // Only the assertions read check_armed, so synthesis removes it with them.
     initial check_armed = 1'b0;
-`endif
 
     always_ff @(posedge clk) begin
         if (core_rst) begin
