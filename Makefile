@@ -64,15 +64,18 @@ final:
 	$(FLOW) final
 
 # The whole sign-off, then every own check on the placed and final databases.
-# A failed sign-off still runs the checks, and fails the target at the end.
+# The views are written first, since sign-off holds the committed LEF and
+# Liberty equal to the rebuilt ones. A failed sign-off still runs the checks,
+# and fails the target at the end.
 signoff: final
 	status=0; \
+	$(MAKE) --no-print-directory -f flow/views.mk views || status=1; \
 	signoff run $(CONFIG) || status=1; \
 	$(FLOW) -k checks checks-final || status=1; \
 	exit $$status
 
 # Hand-off views of the final database into build/views (flow/views.mk).
-# VIEWS_SOURCE names another results folder, such as an ECO's.
+# VIEWS_SOURCE names another results folder, such as the base flow's.
 views:
 	$(MAKE) --no-print-directory -f flow/views.mk views
 

@@ -1,86 +1,131 @@
 # ============================================================================
-# eco.tcl: slew repair on the routed and filled database
+# eco.tcl: slew, capacitance and fanout repair on the final database
 # ============================================================================
-
-# Reads 5_eco_input.odb, .sdc and .spef (the base variant's 6_final files)
-# and writes 6_1_fill.odb and .sdc, from which the flow's final report and GDS
-# steps follow.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_input.odb 5_eco_input.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/5_eco_input.spef
+source [file join [file dirname [info script]] scan_enable.tcl]
 
 set block [ord::get_db_block]
 
-# Detailed routing raised some scan_en nets above the slews that repair held
-# at global route, so every net with a load over 90% of the 320 ps library
-# limit is split. The margin covers the gap between the flow's extraction and
-# sign-off's at FF (320 against 330 ps on one pin).
-set slew_target 288.0
-set buffer_cell BUFx6f_ASAP7_75t_L
+# ----------------------------------------------------------------------------
+# Pins over a limit
+# ----------------------------------------------------------------------------
 
-proc pin_slew {pin} {
-  set slew [get_property $pin slew_max]
-  if {$slew eq "" || $slew eq "INF"} {
-    return 0.0
+# Each corner reads the extracted parasitics under its own name, as sign-off
+# does, so that the FF slews here equal sign-off's.
+proc read_parasitics {spef} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
   }
-  return $slew
 }
 
-proc iterm_xy {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+# OpenSTA's own check of the Liberty and SDC limits at every corner, one row
+# a pin as {check pin limit value}. Every line of the report must parse.
+proc limit_rows {report_file args} {
+  report_check_types -max_slew -max_capacitance -max_fanout -no_line_splits {*}$args > $report_file
+  set stream [open $report_file]
+  set lines [split [read $stream] "\n"]
+  close $stream
+
+  set rows {}
+  set check ""
+  foreach line $lines {
+    if {[regexp {^\s*$} $line] || [regexp {^-+$} $line] || [regexp {^Pin\s+Limit\s} $line]} {
+      continue
+    }
+    if {[regexp {^max (slew|capacitance|fanout)$} $line -> check]} {
+      continue
+    }
+    if {$check ne "" && [regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+ \((VIOLATED|MET)\)$} $line -> name limit value]} {
+      lappend rows [list $check $name $limit $value]
+      continue
+    }
+    error "ECO: unexpected line in $report_file: $line"
   }
-  return [list $x $y]
+  return $rows
 }
 
-proc slow_nets {target} {
-  set nets {}
-  foreach cell [get_cells *] {
-    foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
-      if {[pin_slew $pin] > $target} {
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net ne ""} {
-          dict set nets [get_full_name $net] 1
-        }
-      }
+# Worst slew of the design, and the pins over the limits and over the
+# targets, which hold slews SLEW_MARGIN under the limit
+proc measure {label} {
+  global slew_limit slew_target
+  set worst [lindex [lsearch -inline -index 0 [limit_rows $::env(REPORTS_DIR)/5_eco_worst_$label.rpt] slew] 3]
+  set over_target [limit_rows $::env(REPORTS_DIR)/5_eco_targets_$label.rpt -violators]
+  set over_limit 0
+  foreach row $over_target {
+    lassign $row check name limit value
+    if {$check ne "slew" || $value > $slew_limit} {
+      incr over_limit
     }
   }
-  return [dict keys $nets]
+  puts [format "ECO: %s, worst slew %.1f ps, %d pins over a limit, %d over the targets (slew %.0f ps)" \
+    $label $worst $over_limit [llength $over_target] $slew_target]
+  return [list $over_limit $over_target]
+}
+
+proc db_net_of {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    return [[sta::sta_to_db_pin $pin] getNet]
+  }
+  set port [get_ports -quiet $name]
+  if {$port ne ""} {
+    return [[sta::sta_to_db_port $port] getNet]
+  }
+  error "ECO: $name is neither a pin nor a port"
+}
+
+read_parasitics $::env(RESULTS_DIR)/5_eco_input.spef
+
+set slew_limit [sta::max_slew_check_limit]
+if {![string is double -strict $slew_limit] || $slew_limit <= 0 || $slew_limit > 1e6} {
+  error "ECO: no Liberty slew limit found ($slew_limit)"
+}
+set slew_target [expr {$slew_limit * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]
+
+# The tightened slew limit stays in this session only: the final SDC is the
+# input's copy, not written from here.
+set_max_transition $slew_target [current_design]
+lassign [measure before] over_limit over_target
+
+# Only a net with a pin over its limit is repaired, and then to the targets:
+# a pin over the target alone passes sign-off, and each repair costs a whole
+# detailed route.
+set targets {}
+foreach row $over_target {
+  lassign $row check name limit value
+  if {$check eq "slew" && $value <= $slew_limit} {
+    continue
+  }
+  dict lappend targets [[db_net_of $name] getName] "$check $name"
+}
+
+if {[dict size $targets] == 0} {
+  puts "ECO: nothing to repair, the final database passes through unchanged"
+  exit
 }
 
 # ----------------------------------------------------------------------------
-# Nets to split
+# Buffer trees for the nets over a target
 # ----------------------------------------------------------------------------
-
-set targets [slow_nets $slew_target]
-puts "ECO: [llength $targets] nets with a load above $slew_target ps"
-if {[llength $targets] == 0} {
-  puts "ECO: nothing to repair"
-}
 
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# ----------------------------------------------------------------------------
-# Split each net at the median load distance
-# ----------------------------------------------------------------------------
-
-# The loads farther from the driver than the median get a buffer of their own
-# at their centroid, which halves the driver's load and shortens both wires.
 set existing {}
 foreach inst [$block getInsts] {
-  lappend existing $inst [$inst getPlacementStatus]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend existing $inst
+  }
 }
 
-set changed_nets {}
-set index 0
-foreach name $targets {
+# A net with one load gets a repeater halfway to it. Any other net is split
+# into a tree of at least two leaves, each within the tree limits.
+set changed {}
+foreach {name pins} $targets {
   set net [$block findNet $name]
   set driver "NULL"
   set loads {}
@@ -91,131 +136,103 @@ foreach name $targets {
       lappend loads $iterm
     }
   }
-  if {$driver eq "NULL" || [llength $loads] < 2} {
-    puts "ECO: net $name has no driver or a single load, left as it is"
-    continue
+  if {$driver eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength $loads] == 0} {
+    error "ECO: net $name ([lindex $pins 0]) has no cell driver or loads, or is not a signal net"
   }
+  $net setDoNotTouch 0
 
-  lassign [iterm_xy $driver] driver_x driver_y
-  set ranked {}
-  foreach iterm $loads {
-    lassign [iterm_xy $iterm] x y
-    lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $iterm]
+  set tree_count 0
+  set tree_buffers {}
+  if {[llength $loads] == 1} {
+    set load [lindex $loads 0]
+    set repeater_net [tree_buffer $net [list [concat [tree_load_xy $driver] $driver] [concat [tree_load_xy $load] $load]] eco_split leaf]
+    $load disconnect
+    $load connect $repeater_net
+    set summary "1 load of $name behind a repeater"
+  } else {
+    set summary [build_buffer_tree $net eco_split [expr {min($::tree_leaf_loads, ([llength $loads] + 1) / 2)}]]
   }
-  set ranked [lsort -real -index 0 $ranked]
-  set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+  puts "ECO: [lindex $pins 0] and [expr {[llength $pins] - 1}] more: $summary"
 
-  set pins {}
-  set sum_x 0
-  set sum_y 0
-  foreach entry $far {
-    lassign $entry distance x y iterm
-    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    incr sum_x $x
-    incr sum_y $y
+  lappend changed $net
+  foreach entry $tree_buffers {
+    lappend changed [lindex $entry 1]
   }
-  set x [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]]
-  set y [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]
-
-  # insert_buffer may append a number to the names that it is given.
-  set result [insert_buffer -buffer_cell $buffer_cell -load_pins $pins \
-    -location [list $x $y] -buffer_name eco_slew_buffer_$index -net_name eco_slew_net_$index]
-  set buffer "NULL"
-  foreach inst [$block getInsts] {
-    if {[string match "eco_slew_buffer_${index}*" [$inst getName]]} {
-      set buffer $inst
-    }
-  }
-  if {$buffer eq "NULL"} {
-    error "ECO: insert_buffer made no buffer (it returned '$result')"
-  }
-  $buffer setPlacementStatus PLACED
-  set new_net [[$buffer findITerm Y] getNet]
-  puts [format "ECO: net %s, %d loads, %d moved to %s at (%.1f, %.1f)" \
-    $name [llength $loads] [llength $far] [$buffer getName] $x $y]
-  lappend changed_nets $name [$new_net getName]
-  incr index
 }
 
 # ----------------------------------------------------------------------------
 # Legalize the new buffers only
 # ----------------------------------------------------------------------------
 
-foreach {inst status} $existing {
-  if {$status eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
+foreach inst $existing {
+  $inst setPlacementStatus LOCKED
 }
 detailed_placement
-foreach {inst status} $existing {
-  if {$status eq "PLACED"} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $existing {
+  $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+global_connect
 
 # ----------------------------------------------------------------------------
-# Route the changed nets
+# Route again
 # ----------------------------------------------------------------------------
 
+# Every signal wire is routed again from the global routes, as in the stock
+# step and with its arguments. Routing only the changed nets kept some 770
+# spacing violations on M1 and M2 through every iteration (run 09).
+foreach net $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 global_route -end_incremental
 
-# Routing only the changed nets stopped twice in the router's second
-# iteration (DRT-1231, a pin without access point on an untouched net, run
-# 09), so every signal wire is routed again from the global routes.
-set destroyed 0
 foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO: changed nets [join $changed_nets {, }], $destroyed wires to route again"
 
-set access_args {}
-if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} {
-  lappend access_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
-}
-if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} {
-  lappend access_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
-}
-
-pin_access {*}$access_args
-
-set route_args [concat [list -droute_end_iter 64 -verbose 1] $access_args]
+set route_args ""
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+append route_args " -verbose 1"
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt {*}$route_args
+
 set violations [detailed_route_num_drvs]
 if {$violations > 0} {
   error "ECO: detailed routing left $violations violations"
+}
+if {![design_is_routed]} {
+  error "ECO: the design has unrouted nets"
 }
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# The database is written before extraction, because extraction re-orders
+# every wire and drops the router's patch shapes from them (run 10).
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/5_eco_input.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
 # ----------------------------------------------------------------------------
-# Slews after the ECO
+# Limits after the repair
 # ----------------------------------------------------------------------------
 
-# For the log only: the electrical check of sign-off judges the result.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set worst 0.0
-set over 0
-foreach cell [get_cells *] {
-  foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
-    set slew [pin_slew $pin]
-    set worst [expr {max($worst, $slew)}]
-    if {$slew > $slew_target} {
-      incr over
-    }
-  }
-}
-puts [format "ECO: worst input slew %.1f ps, %d pins above %.0f ps" $worst $over $slew_target]
+write_spef $::env(RESULTS_DIR)/5_eco_check.spef
+read_parasitics $::env(RESULTS_DIR)/5_eco_check.spef
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+lassign [measure after] over_limit over_target
+if {$over_limit > 0} {
+  error "ECO: $over_limit pins are still over a limit after the repair"
+}

@@ -42,22 +42,30 @@ route:
 	$(ORFS) route
 final:
 	$(ORFS) finish
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)flow.mk eco
 
-# Slew repair on the routed database, in a flow variant of its own, whose
-# final report and GDS follow from the ECO's database. It is not part of make
-# final: its re-route fixed the slews but failed DRC and LVS (run 10).
+# Slew, capacitance and fanout repair on the final database, in a flow
+# variant of its own. When no pin is over its target the stock files are
+# copied unchanged, so the final files are in ECO_RESULTS either way.
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/isiro_vse/eco
+ECO_REPORTS = $(FLOW_WORK)/reports/asap7/isiro_vse/eco
+ECO_LOGS    = $(FLOW_WORK)/logs/asap7/isiro_vse/eco
 .PHONY: eco
 eco:
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_input.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_input.sdc
 	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/5_eco_input.spef
 	$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(FLOW_DIR)eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
-	grep -q "^ECO: worst input slew" $(FLOW_WORK)/logs/asap7/isiro_vse/eco/5_4_eco.log
-	test -s $(ECO_RESULTS)/6_1_fill.odb
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	if [ -e $(ECO_RESULTS)/6_1_fill.odb ]; then \
+	  cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
+	  $(ORFS) FLOW_VARIANT=eco do-6_report do-gds; \
+	else \
+	  grep -q "^ECO: nothing to repair" $(ECO_LOGS)/5_4_eco.log && \
+	  for suffix in odb def v sdc spef gds; do cp $(RESULTS)/6_final.$$suffix $(ECO_RESULTS)/ || exit 1; done; \
+	fi
+	for suffix in odb def v sdc spef gds; do test -s $(ECO_RESULTS)/6_final.$$suffix || exit 1; done
 
 # Rerun one stage and let the later ones follow from it, for example
 # make -f flow/flow.mk redo-floorplan place
@@ -108,15 +116,17 @@ check-scan-shift:
 # Own checks on the routed and filled database
 # ----------------------------------------------------------------------------
 
-FINAL_DB   ?= $(RESULTS)/6_final.odb
-FINAL_SPEF ?= $(RESULTS)/6_final.spef
+FINAL_DB   ?= $(ECO_RESULTS)/6_final.odb
+FINAL_SPEF ?= $(ECO_RESULTS)/6_final.spef
 FUNC_SDC   ?= $(PROJECT_ROOT)/constraints/isiro_vse_func.sdc
 
-.PHONY: checks-final check-fanout-final check-stage-balance-final check-scan-shift-final check-ir-sources
-checks-final: check-fanout-final check-stage-balance-final check-scan-shift-final check-ir-sources
+.PHONY: checks-final check-fanout-final check-slvt-final check-stage-balance-final check-scan-shift-final check-ir-sources
+checks-final: check-fanout-final check-slvt-final check-stage-balance-final check-scan-shift-final check-ir-sources
 
 check-fanout-final:
 	DESIGN_FILE=$(FINAL_DB) $(CHECK) fanout_final $(OPENROAD_CHECK) $(PROJECT_ROOT)/scripts/check_fanout.tcl
+check-slvt-final:
+	DESIGN_FILE=$(FINAL_DB) $(CHECK) slvt_share_final $(OPENROAD_CHECK) $(PROJECT_ROOT)/scripts/check_slvt.tcl
 check-stage-balance-final:
 	DATABASE=$(FINAL_DB) SDC=$(FUNC_SDC) SPEF=$(FINAL_SPEF) \
 	  $(CHECK) stage_balance $(OPENROAD_CHECK) $(PROJECT_ROOT)/scripts/check_stage_balance.tcl
@@ -143,6 +153,14 @@ review-place:
 	DATABASE=$(PLACED_DB) SDC=$(PLACED_SDC) REVIEW_DIR=$(FLOW_WORK)/review/place \
 	  QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_splash -no_settings -threads 4 -gui $(FLOW_DIR)review.tcl
+
+# Hold buffers of the final database by path class, at FF on its parasitics
+.PHONY: report-hold-buffers
+report-hold-buffers:
+	mkdir -p $(FLOW_WORK)/review
+	DATABASE=$(FINAL_DB) SPEF=$(FINAL_SPEF) SDC=$(PROJECT_ROOT)/constraints/isiro_vse_flow.sdc \
+	  $(OPENROAD_CHECK) $(PROJECT_ROOT)/scripts/report_hold_buffers.tcl \
+	  | tee $(FLOW_WORK)/review/hold_buffers.txt
 
 # Worst paths at SS from the extracted parasitics, and pictures of the final
 # database

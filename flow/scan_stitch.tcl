@@ -147,3 +147,23 @@ for {set chain 0} {$chain < $strip_count} {incr chain} {
 # ----------------------------------------------------------------------------
 
 stitch_chain 16 [order_strip [scan_flops ring_clk]]
+
+# ----------------------------------------------------------------------------
+# scan_en tree
+# ----------------------------------------------------------------------------
+
+# scan_en enters through its port buffer, below which timing-driven placement
+# has already buffered it. Those buffers go, and the SE pins of the scan flops
+# and clock gates get a planned tree below the port buffer.
+source [file join [file dirname [info script]] scan_enable.tcl]
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+set port_loads [$scan_enable getITerms]
+if {[llength $port_loads] == 1} {
+  set port_buffer [[lindex $port_loads 0] getInst]
+  if {[string match "BUF*" [[$port_buffer getMaster] getName]]} {
+    set scan_enable [[$port_buffer findITerm Y] getNet]
+  }
+}
+set removed [remove_tree_buffers $scan_enable]
+utl::info FLW 912 "scan_en tree: $removed placement buffers removed, [build_buffer_tree $scan_enable scan_enable]"

@@ -9,9 +9,9 @@ export FLOW_HOME
 
 SHELL := /bin/bash
 
-# The folder of the final database (6_final.odb, .gds, .spef), for example an
-# ECO's results folder in place of the base flow's.
-VIEWS_SOURCE ?= $(PROJECT_ROOT)/build/flow/results/asap7/isiro_vse/base
+# The folder of the final database (6_final.odb, .gds, .spef): the
+# routed-database ECO stage's, which make final always fills.
+VIEWS_SOURCE ?= $(PROJECT_ROOT)/build/flow/results/asap7/isiro_vse/eco
 VIEWS_DIR    ?= $(PROJECT_ROOT)/build/views
 VIEWS_LOGS    = $(VIEWS_DIR)/logs
 VIEWS_WORK    = $(VIEWS_DIR)/work
