@@ -149,8 +149,9 @@ Pass-through out   east       core_clk  288   470 ps           437.5 ps
 
 The south edge therefore carries 323 pins, the north edge 191 and each side
 edge 288, which is 1,090 in all. On the 196 um south edge the AXI pins lie
-0.61 um apart on average. The pass-through runs on M6, and its 288 pins on
-each side edge take 18.4 um of the 98 um edge at the M6 pitch of 64 nm. Every
+0.61 um apart on average. The pass-through pins are on M6, and the 288 pins
+of each side edge stand on every second M6 track (128 nm apart), so they take
+36.8 um of the 98 um edge. Every
 input is driven by a ``BUFx4_ASAP7_75t_L`` and every output drives 5 fF.
 
 4 Units and memories
@@ -502,7 +503,7 @@ center                multiply array above and between the buffer SRAMs, lanes i
                       west to east
 north, west           query pins, query loader, scale SRAM flush with the north edge
 north, center, east   ring node, clock, reset and scan pins, beam unit, result pins
-north band            pass-through on M6, 288 pins on each side edge at equal heights,
+north band            pass-through pins on M6, 288 on each side edge at equal heights,
                       stage 1 fenced within 10 um of the west edge and stage 2 within
                       10 um of the east edge
 ===================== =======================================================================
@@ -515,7 +516,7 @@ SRAM are each 42 um tall, so where they share a column only 14 um of the
 The pass-through takes exactly two stages because the span is too long for one
 cycle. Each pass-through port keeps 437.5 ps inside the block, and stage 1
 within 10 um of the west edge and stage 2 within 10 um of the east edge keep
-both port paths short. The wire between the stages, about 176 um of M6, then
+both port paths short. The wire between the stages, about 176 um on M4 and M6, then
 has a whole cycle. The latency of 2 cycles is fixed by the timing budget of
 the neighbors. The two stages hold 576 flops.
 
@@ -585,25 +586,130 @@ The flow repairs setup and hold after the clock tree and after global route
 with a slack margin, so that the slack which detailed routing and extraction
 take still leaves the sign-off figures positive. The margins are derived from
 the movement of the worst slack after the last repair in runs 06 to 08, listed
-below. Run 07 is the sign-off of run 06's layout.
+below. Run 07 is the sign-off of run 06's layout. Run 12 is the first run
+with the margins that follow from them.
 
-====================== ============================ ============================
-Quantity               Runs 06 and 07 (RTL dc2ab9b) Run 08 (RTL 9b21e91)
-====================== ============================ ============================
-setup after placement  n/a                          +28.0 ps (ideal clocks)
-setup after the tree   n/a                          +2.7 ps
-setup after glob. rt.  -0.01 ps                     scan_en paths only missed
-setup at sign-off, SS  +11.8 ps                     +2.1 ps
-hold after glob. rt.   +9.3 ps                      +9.7 ps
-hold at sign-off, FF   +5.5 ps                      +5.1 ps
-====================== ============================ ============================
+====================== ================== ================== ==================
+Quantity               Runs 06 and 07     Run 08             Run 12
+====================== ================== ================== ==================
+setup margin, hold     0 ps, 10 ps        0 ps, 10 ps        10 ps, 12 ps
+setup after placement  n/a                +28.0 ps           +59.8 ps
+setup after the tree   n/a                +2.7 ps            +11.7 ps
+setup after glob. rt.  -0.01 ps           scan_en paths only +13.1 ps
+setup at sign-off, SS  +11.8 ps           +2.1 ps            +14.0 ps
+hold after glob. rt.   +9.3 ps            +9.7 ps            +12.0 ps
+hold at sign-off, FF   +5.5 ps            +5.1 ps            +4.0 ps
+====================== ================== ================== ==================
 
-Routing and extraction took at most 0.6 ps of setup slack and 4.6 ps of hold
-slack after the last repair. The setup margin is 10 ps, twice the largest
-loss seen on either check, because the repairs time estimated parasitics. The
-hold margin is 12 ps, which covers the 4.6 ps that routing took and the 4 to
-6 ps by which a block's hold reads worse in flat timing at a top, so that at
-least 6 ps stand at the block's sign-off. Most hold buffers sit on port paths
-(2,035 of 3,372 in run 08, from the zero minimum input delay of every port
-budget), so the hold margin costs mainly port buffers. The port budgets stay
-as section 3 gives them.
+Setup after placement is read with ideal clocks, and the later figures with
+propagated clocks. Routing and extraction took at most 0.6 ps of setup slack
+and 4.6 ps of hold slack after the last repair in runs 06 to 08. The setup
+margin is 10 ps, twice the largest loss seen on either check, because the
+repairs time estimated parasitics. The hold margin is 12 ps, which covers the
+4.6 ps that routing took and the 4 to 6 ps by which a block's hold reads worse
+in flat timing at a top, so that about 6 ps would stand at the block's
+sign-off. Most hold buffers sit on port paths (2,035 of 3,372 in run 08, from
+the zero minimum input delay of every port budget), so the hold margin costs
+mainly port buffers. The port budgets stay as section 3 gives them.
+
+Run 12 kept the setup margin through routing, but detailed routing took 8.0 ps
+of hold slack from one register-to-register path in the hop unit
+(``g_new_id[1].id_copy[17]`` to ``g_slot[27].slot_id[17]``), so +4.0 ps stand
+at FF. The block meets its hold limit, but 2 ps less than this section aims
+at remain for flat timing at a top.
+
+12 Known risks
+==============
+
+Three parts of the plan were known risks from the start: the weight register
+and beat select that reach every lane, the 256-bit buffer read from four
+macros, and the pass-through bus that shares M4 to M7 with the core's wiring.
+The figures below come from the final database of run 12 and its extracted
+parasitics, timed at SS with 5% OCV and the functional constraints, and for
+hold also at FF. They are printed by ``make -f flow/flow.mk report-risks``
+(scripts/report_risks.tcl). Loads are
+counted through buffers and inverters, as the fanout script counts them. The
+SRAM figures rest on the typical-only macro model and are therefore estimates.
+
+12.1 Weight register and beat select
+------------------------------------
+
+The weight register is loaded as a shift chain, so each of its 1,536 flops
+reaches at most 3 cell inputs. The beat select is held in 16 copies of each of
+its four bits, one copy per lane pair, and each copy reaches at most 25 cell
+inputs. The shift enable reaches the 32 weight clock gates, and the flow
+split that net with one buffer. Every slew in these nets stays under the
+320 ps limit, and every path through them keeps at least 147 ps of setup
+slack. The figures of each net group are listed below.
+
+=========================== ====== ======= ========= ========== ========== ===========
+Net group                   Roots  Nets    Repeaters Most loads Worst slew Setup slack
+                                           added     of a root
+=========================== ====== ======= ========= ========== ========== ===========
+weight register outputs     1,536  3,409   349       3          251.7 ps   +417.3 ps
+beat select copies          64     170     42        25         256.4 ps   +224.9 ps
+shift enable and write data 14     15      1         32         182.3 ps   +147.0 ps
+=========================== ====== ======= ========= ========== ========== ===========
+
+12.2 Buffer read
+----------------
+
+Each of the 256 read-data pins of the four vector SRAMs drives exactly one
+capture register in the multiply array, with no logic in between, and no
+other register. On the worst of these paths the clock reaches the macro
+264.5 ps after its edge, the access takes 239.8 ps with the 10% derate of the
+typical-only model, and the wire adds 29.1 ps. The data thus arrive 268.9 ps
+after the SRAM clock, close to the planned 240 ps plus wire. The read stage
+takes 329.3 ps of the period (the period less the slack), which is less than
+half the period. The figures of the worst read path are listed below.
+
+=================================== ===========
+Quantity                            Run 12, SS
+=================================== ===========
+capture registers reached           256
+clock arrival at the SRAM (rclk)    264.5 ps
+SRAM clock to array register        268.9 ps
+data arrival at the array register  533.4 ps
+worst setup slack                   +608.2 ps
+worst clock slew at rclk            124.7 ps
+=================================== ===========
+
+12.3 Pass-through bus and track use
+-----------------------------------
+
+The 576 pass-through flops stand in their two fences, 288 in each, and every
+path of the bus meets setup at SS and hold at both corners. The smallest
+margin is the hold of the input ports at FF. The worst slack of each part of
+the bus is listed below.
+
+=================== =========== ========== ==========
+Path                Setup, SS   Hold, SS   Hold, FF
+=================== =========== ========== ==========
+pass_in to stage 1  +184.0 ps   +60.2 ps   +9.4 ps
+stage 1 to stage 2  +447.5 ps   +177.8 ps  +88.4 ps
+stage 2 to pass_out +219.3 ps   +87.7 ps   +43.5 ps
+=================== =========== ========== ==========
+
+The bus crosses the block in the band that the fences span, from y = 58.59 um
+to 99.63 um over the whole core width. Track use in that band is the signal
+wire in the band over its free track length. The free track length counts
+every track of the layer in the band, less the parts under power straps or the
+table SRAM's obstruction, each widened by the layer's spacing and half a wire
+width. Bus wire belongs to the nets that touch a pass-through port or cell.
+The peak is the worst of 20 columns, each about 10 um wide. Global routing
+reported no overflow and detailed routing ended without a violation. The router
+laid 23.7 mm of the bus wire in the band on M4 and 28.7 mm on M6, so M4 is
+the busiest layer of the band and M6 the next. Both keep more than half of
+their free track in every column. The routed wire of each layer is listed below.
+
+===== ========== ====== ========== ========= ========= ====== ======
+Layer Block wire Band   Free track Band wire Bus wire  Use    Peak
+                 tracks in band    (signal)  in band
+===== ========== ====== ========== ========= ========= ====== ======
+M2    86.9 mm
+M3    131.6 mm
+M4    94.1 mm    855    164.6 mm   51.2 mm   23.7 mm   31.1%  47.8%
+M5    18.0 mm    4,185  160.1 mm   10.8 mm   1.2 mm    6.7%   30.1%
+M6    43.0 mm    641    109.6 mm   30.5 mm   28.7 mm   27.8%  44.9%
+M7    1.1 mm     3,139  113.2 mm   0.9 mm    0.04 mm   0.8%   15.4%
+===== ========== ====== ========== ========= ========= ====== ======

@@ -83,6 +83,12 @@ set slew_limit [sta::max_slew_check_limit]
 if {![string is double -strict $slew_limit] || $slew_limit <= 0 || $slew_limit > 1e6} {
   error "ECO: no Liberty slew limit found ($slew_limit)"
 }
+# A trial may lower the limit (ECO_SLEW_LIMIT, ps) so that the repair and the
+# re-route run on a database that meets the Liberty limit.
+if {[info exists ::env(ECO_SLEW_LIMIT)] && $::env(ECO_SLEW_LIMIT) ne ""} {
+  set slew_limit $::env(ECO_SLEW_LIMIT)
+  puts "ECO: trial slew limit $slew_limit ps"
+}
 set slew_target [expr {$slew_limit * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]
 
 # The tightened slew limit stays in this session only: the final SDC is the

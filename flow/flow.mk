@@ -162,6 +162,12 @@ report-hold-buffers:
 	  $(OPENROAD_CHECK) $(PROJECT_ROOT)/scripts/report_hold_buffers.tcl \
 	  | tee $(FLOW_WORK)/review/hold_buffers.txt
 
+# Figures of the known layout risks from the final database
+.PHONY: report-risks
+report-risks:
+	DATABASE=$(FINAL_DB) SDC=$(FUNC_SDC) SPEF=$(FINAL_SPEF) \
+	  $(OPENROAD_CHECK) $(PROJECT_ROOT)/scripts/report_risks.tcl
+
 # Worst paths at SS from the extracted parasitics, and pictures of the final
 # database
 review-final:

@@ -15,8 +15,10 @@ flow_work = "build/flow"
 
 [files]
 synth = "$flow_work/results/asap7/isiro_vse/base/1_2_yosys.v"
-odb   = "$flow_work/results/asap7/isiro_vse/base/6_final.odb"
-gds   = "$flow_work/results/asap7/isiro_vse/base/6_final.gds"
+# The final files are those of the routed-database ECO stage (make final),
+# which copies the stock ones when nothing is over a limit.
+odb   = "$flow_work/results/asap7/isiro_vse/eco/6_final.odb"
+gds   = "$flow_work/results/asap7/isiro_vse/eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # SRAM macros
@@ -148,3 +150,20 @@ reason = "reserved bits of the result beat, sent as 0"
 what   = "unread_input"
 names  = ["axi_rresp[0]"]
 reason = "bit 1 alone marks SLVERR and DECERR, and EXOKAY cannot answer a read without exclusive access"
+
+# ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+# make views writes the hand-off views into build/views, and
+# make -f flow/views.mk views-update copies these three into views/.
+[[rebuilt]]
+committed = "views/isiro_vse.lef"
+built     = "build/views/isiro_vse.lef"
+
+[[rebuilt]]
+committed = "views/isiro_vse_SS.lib"
+built     = "build/views/isiro_vse_SS.lib"
+
+[[rebuilt]]
+committed = "views/isiro_vse_FF.lib"
+built     = "build/views/isiro_vse_FF.lib"
