@@ -25,8 +25,8 @@ pass-through carries nothing must still have ``pass_in`` driven, for example
 tied low.
 
 The block uses the metal layers M1 to M7 only. Its supply pins are M7 straps,
-and M8 and M9 belong to the chip. The figures in these notes come from run 08,
-the layout built from commit d9d1508, and from its sign-off run, unless a
+and M8 and M9 belong to the chip. The figures in these notes come from run 12,
+the layout built from commit 40cad2f, and from its sign-off run, unless a
 section names another source.
 
 2 Hand-off views
@@ -55,8 +55,9 @@ isiro_vse_MODE_CORNER.sdc   constraints of ``func`` and ``shift`` at SS   the mo
 
 The recipe takes about five minutes at four threads and fails when any view is
 missing or empty. It reads the database, GDS and SPEF of the folder that
-``VIEWS_SOURCE`` names, which is the base flow's results folder by default and
-can be pointed at an ECO's. The LEF and the two Liberty views are also
+``VIEWS_SOURCE`` names, which by default is the folder of the routed-database
+ECO stage of ``make final``. That stage copies the base flow's files when no
+pin is over a limit, as in run 12. The LEF and the two Liberty views are also
 committed in views/, and sign-off holds them equal to the ones that a rebuild
 writes. Their writers are deterministic, so an unchanged database gives the
 same files. ``make -f flow/views.mk views-update`` copies a new set into
@@ -84,8 +85,8 @@ clock-to-output delays. The session reads the final database and its SPEF
 and a constraint set of its own, with the functional clocks, ``scan_en`` left
 free and no check on the asynchronous resets. No port has a driving cell, whose
 delay would enter every arc. Each input instead takes the slew that a
-``BUFx4_ASAP7_75t_L`` gives it at that corner (46.7 ps rising on ``clk`` at SS,
-23.0 ps at FF, run 08), which a session before it measures.
+``BUFx4_ASAP7_75t_L`` gives it at that corner (45.4 ps rising on ``clk`` at SS,
+22.9 ps at FF, run 12), which a session before it measures.
 
 A view holds for each input its setup and hold checks against each clock that
 captures it, for each output its clock-to-output delay and slew as tables over
@@ -162,7 +163,7 @@ clk         1.067 GHz  core, AXI, streams and pass-through
 ring_clk    250 MHz    register ring
 =========== ========== =================================================
 
-The clock insertion delays at the two clock pins are listed below for run 08.
+The clock insertion delays at the two clock pins are listed below for run 12.
 The minimum and maximum are those of the Liberty views, for a rising edge at
 the pin with the slew of section 2.3 and without derates. The mean is the
 mean arrival at the registers as the sign-off constraints measure it, with a
@@ -173,10 +174,10 @@ own delay. The port budgets count from it.
 Clock      Corner Minimum (ps)  Maximum (ps)  Mean at the
                                               registers (ps)
 ========== ====== ============= ============= ================
-clk        SS     183.6         287.4         260.1
-clk        FF     113.6         174.3         154.8
-ring_clk   SS     109.6         120.5         126.9
-ring_clk   FF     67.7          75.8          76.3
+clk        SS     210.4         301.5         269.5
+clk        FF     123.5         181.5         159.1
+ring_clk   SS     110.2         123.0         128.2
+ring_clk   FF     67.4          75.7          76.4
 ========== ====== ============= ============= ================
 
 The chip's clock skew between neighboring engines counts against the outside
@@ -192,8 +193,9 @@ four cycles of its own clock (3.75 ns for ``rst_n`` and 16 ns for
 ``ring_rst_n``). A reset takes effect on the second rising edge after it
 falls, and the logic leaves reset on the second rising edge after it rises.
 The pass-through stages have no reset and keep running through either reset.
-The wire from each reset pin to the first synchronizer stage takes at most
-70.8 ps (``rst_n``) and 84.4 ps (``ring_rst_n``) at SS in run 08.
+The path from each reset pin to its first synchronizer stage takes at most
+87.8 ps (``rst_n``) and 95.2 ps (``ring_rst_n``) at SS with 5% OCV in run 12,
+including that flop's setup time.
 
 4.3 Power-up
 ------------
@@ -226,7 +228,7 @@ interface specification, section 7.
 The port budgets of the functional mode are listed below by group. A budget is
 an input or output delay counted from the mean clock arrival at the block's
 registers (section 4.1). An AXI input at SS must therefore reach its pin
-375 ps after the mean arrival, which is 635.1 ps after the clock edge enters
+375 ps after the mean arrival, which is 644.5 ps after the clock edge enters
 the driver of ``clk``. The scan ports have 40% of the period in each mode, so
 4.0 ns in ``shift``.
 
@@ -248,13 +250,19 @@ Every input is timed with a ``BUFx4_ASAP7_75t_L`` driver and every output
 with 5 fF of load. The time left inside is the period less the budget and the
 30 ps setup uncertainty.
 
+Every minimum input and output delay is zero. Hold at an input is therefore
+met for data that change no earlier than the mean clock arrival, and in run 12
+the hold repair placed 2,523 of the block's 3,903 hold buffers on port paths
+for it (1,322 behind ``pass_in`` and 920 behind ``axi_rdata``). Data that
+change earlier at a pin take that time from the hold slack inside the block.
+
 5.2 Read-back of the views
 --------------------------
 
 The LEF and Liberty views were read back as a chip would read them.
 ``make -f flow/views.mk views-readback`` places the macro in a wrapper top
 whose ports connect straight to its pins and times it with the views at each
-corner. It times the final database of run 08 flat with its SPEF under the
+corner. It times the final database of run 12 flat with its SPEF under the
 same constraints. These are the functional clocks and budgets with ``scan_en``
 free, a ``BUFx4_ASAP7_75t_L`` at every input and 5 fF at every output, with the
 budgets counted from the clock edge at the clock pin. The input arrivals and
@@ -269,16 +277,16 @@ on the SRAMs), as the chip's own timing would.
 =========== ===== ============== =============== ============== =============
 Group       Ports SS setup (ps)  SS hold (ps)    FF setup (ps)  FF hold (ps)
 =========== ===== ============== =============== ============== =============
-AXI in      266   +18.2 to +35.0 +10.4 to +13.7  +11.2 to +21.0 +5.2 to +7.6
-AXI out     41    -4.7 to -0.9   +15.4 to +27.1  -3.5 to +2.0   +5.3 to +14.6
-Streams in  67    +21.6 to +31.0 +11.5 to +13.1  +13.0 to +19.7 +6.1 to +6.6
-Streams out 62    -4.7 to -3.8   +16.0 to +124.9 -3.5 to -2.7   +8.9 to +65.6
-Pass in     288   +21.7 to +24.7 +12.8 to +15.7  +13.0 to +14.6 +6.5 to +8.0
-Pass out    288   -4.6 to -3.8   +15.3 to +17.6  -3.4 to -2.8   +8.6 to +10.0
-Scan in     17    +16.0 to +23.8 +12.5 to +16.1  +9.3 to +15.9  +6.3 to +9.0
-Scan out    16    -4.8 to -4.6   +14.7 to +33.0  -3.4 to -3.0   +8.7 to +20.0
-Ring in     10    +13.3 to +34.2 +5.4 to +14.6   +8.3 to +20.8  +2.2 to +8.8
-Ring out    10    -4.3 to -1.9   +12.2 to +13.8  -3.1 to -0.7   +5.7 to +7.3
+AXI in      266   +19.2 to +35.5 +13.4 to +17.6  +11.6 to +22.7 +6.5 to +9.3
+AXI out     41    -3.9 to +1.2   +13.5 to +25.5  -3.3 to +3.7   +3.5 to +12.0
+Streams in  67    +23.6 to +33.2 +14.6 to +16.5  +14.2 to +20.8 +7.5 to +8.5
+Streams out 62    -4.0 to -3.1   +16.2 to +114.1 -3.4 to -2.7   +9.2 to +60.8
+Pass in     288   +23.8 to +28.0 +15.7 to +19.7  +14.2 to +16.5 +8.2 to +10.5
+Pass out    288   -3.8 to -3.1   +16.0 to +17.5  -3.2 to -2.6   +8.9 to +9.9
+Scan in     17    +22.3 to +27.1 +15.2 to +24.9  +13.1 to +15.7 +7.7 to +14.0
+Scan out    16    -4.1 to -3.8   +14.9 to +31.6  -3.3 to -2.9   +8.9 to +19.3
+Ring in     10    +10.8 to +36.8 +5.1 to +17.7   +7.6 to +22.8  +2.4 to +9.7
+Ring out    10    -4.8 to -2.7   +12.4 to +14.1  -3.2 to -0.8   +5.4 to +7.7
 =========== ===== ============== =============== ============== =============
 
 Without derates the views follow the layout closely except for hold at the
@@ -287,22 +295,24 @@ outputs, as the second table shows.
 =========== ===== ============= =============== ============= =============
 Group       Ports SS setup (ps) SS hold (ps)    FF setup (ps) FF hold (ps)
 =========== ===== ============= =============== ============= =============
-AXI in      266   +3.2 to +5.1  -4.5 to -2.7    +2.2 to +3.7  -3.4 to -2.0
-AXI out     41    -4.5 to -0.8  +16.2 to +28.6  -3.3 to +1.9  +5.6 to +15.4
-Streams in  67    +4.6 to +5.1  -4.5 to -3.9    +3.4 to +3.7  -3.4 to -3.0
-Streams out 62    -4.5 to -3.6  +16.9 to +131.4 -3.3 to -2.5  +9.4 to +69.0
-Pass in     288   +4.3 to +5.1  -4.4 to -3.7    +3.1 to +3.7  -3.4 to -2.7
-Pass out    288   -4.4 to -3.6  +16.1 to +18.6  -3.2 to -2.6  +9.1 to +10.6
-Scan in     17    +1.5 to +5.2  -4.6 to -0.7    +0.7 to +3.7  -3.4 to -0.5
-Scan out    16    -4.6 to -4.3  +15.4 to +34.8  -3.2 to -2.8  +9.2 to +21.0
-Ring in     10    -4.2 to +4.4  -4.0 to +4.4    -2.4 to +3.2  -3.1 to +2.5
-Ring out    10    -4.0 to -1.8  +12.9 to +14.5  -2.9 to -0.7  +6.0 to +7.7
+AXI in      266   +1.6 to +4.5  -3.8 to -0.9    +1.3 to +3.5  -3.3 to -1.2
+AXI out     41    -3.7 to +1.2  +14.2 to +26.9  -3.1 to +3.6  +3.7 to +12.7
+Streams in  67    +3.4 to +4.6  -3.8 to -2.8    +2.6 to +3.5  -3.3 to -2.6
+Streams out 62    -3.8 to -3.0  +17.0 to +120.1 -3.2 to -2.6  +9.7 to +64.0
+Pass in     288   +3.8 to +4.5  -3.7 to -3.1    +3.0 to +3.5  -3.3 to -2.7
+Pass out    288   -3.6 to -2.9  +16.8 to +18.4  -3.1 to -2.5  +9.3 to +10.4
+Scan in     17    +2.8 to +5.0  -4.0 to -2.1    +1.7 to +3.5  -3.3 to -1.4
+Scan out    16    -3.9 to -3.7  +15.7 to +33.3  -3.1 to -2.8  +9.4 to +20.3
+Ring in     10    -7.0 to +5.0  -4.7 to +7.1    -2.6 to +3.4  -3.2 to +2.7
+Ring out    10    -4.6 to -2.6  +13.0 to +14.8  -3.0 to -0.7  +5.7 to +8.1
 =========== ===== ============= =============== ============= =============
 
-The remaining 3 to 5 ps come from the pin capacitance, which the chip's timing
-treats as one lumped load where the layout has a resistive wire. The scan
-input group covers ``scan_en`` and ``scan_in[15:0]``, and the ring groups
-include ``scan_in[16]`` and ``scan_out[16]``.
+Apart from hold at the outputs and the ring inputs, the differences stay
+within 5 ps. They come from the pin capacitance, which the chip's timing
+treats as one lumped load where the layout has a resistive wire. The ring
+inputs differ by up to 7.1 ps in either direction. The scan input group covers
+``scan_en`` and ``scan_in[15:0]``, and the ring groups include ``scan_in[16]``
+and ``scan_out[16]``.
 
 5.3 What the views do not carry
 -------------------------------
@@ -313,13 +323,13 @@ netlist and the SPEF.
 
 - On-chip variation inside the block. ``write_timing_model`` drops every
   derate, the 5% OCV and the 10% of the typical-only SRAM models alike. The
-  views are then optimistic by up to 35.0 ps of setup and 16.1 ps of hold at
-  the inputs at SS, and by up to 21.0 ps and 9.0 ps at FF.
+  views are then optimistic by up to 36.8 ps of setup and 24.9 ps of hold at
+  the inputs at SS, and by up to 22.8 ps and 14.0 ps at FF.
 - The earliest clock-to-output path. Each output carries only its latest
   path, so hold at the chip's receiving registers is optimistic by the spread
-  between the two. Without derates it is 131.4 ps at SS and 69.0 ps at FF for
-  ``query_ready``, up to 34.8 ps and 21.0 ps for the other outputs, and
-  18.6 ps and 10.6 ps on the pass-through.
+  between the two. Without derates it is 120.1 ps at SS and 64.0 ps at FF for
+  ``query_ready``, up to 33.3 ps and 20.3 ps for the other outputs, and
+  18.4 ps and 10.4 ps on the pass-through.
 - The crossings between ``clk`` and ``ring_clk``. They lie inside the block,
   and the views hold no arc from one clock to the other. The chip must treat
   the two clocks as asynchronous. ``scan_en`` carries checks against both.
@@ -425,17 +435,17 @@ host must write that row again.
 ======
 
 The block has 17 scan chains of ASAP7 SDFH flops, stitched into the hand-off
-netlist. They are listed below as stitched in run 08. SDFH has only an
+netlist. They are listed below as stitched in run 12. SDFH has only an
 inverting output, so every link inverts, and a chain inverts as a whole when
 it holds an odd number of flops.
 
-================= ========== ============== ================
-Chains            Clock      Flops each     Chain output
-================= ========== ============== ================
-0 to 14, even     clk        573            inverted
-1 to 15, odd      clk        574            not inverted
-16                ring_clk   345            inverted
-================= ========== ============== ================
+========================= ========== ============== ================
+Chains                    Clock      Flops each     Chain output
+========================= ========== ============== ================
+0, 4, 8, 12               clk        596            not inverted
+1 to 15 except 4, 8, 12   clk        597            inverted
+16                        ring_clk   345            inverted
+========================= ========== ============== ================
 
 The scan ports are listed below.
 
@@ -449,9 +459,9 @@ scan_out        out    17    chain outputs, chain 16 on ``ring_clk``
 
 The block is timed in two modes. In ``func`` the clocks run at full rate with
 ``scan_en`` low. In ``shift`` both clocks run at 100 MHz with ``scan_en``
-high, so a load of the longest chain takes 574 cycles (5.74 us). The clock
+high, so a load of the longest chain takes 597 cycles (5.97 us). The clock
 gates' test enable is ``scan_en``, so every gated flop is clocked in shift.
-All 17 chains shift in simulation of the final netlist of run 08.
+All 17 chains shift in simulation of the final netlist of run 12.
 
 10 Power grid
 =============
@@ -473,8 +483,8 @@ VSS   x = 3.080 + 10.8 k   y = 15.76, 35.76, 55.76,
 The chip's M8 straps run east to west across the block and must land on the
 M7 pins with vias at their crossings, at least every 20 um for each rail. The
 block's static IR drop is judged with a source at each crossing of the
-assumed M8 straps above, 95 for each rail, and was 1.82% (12.7 mV) on VSS and
-1.35% (9.43 mV) on VDD in run 08, against 3%. A wider pitch invalidates that
+assumed M8 straps above, 95 for each rail, and was 1.82% (12.8 mV) on VSS and
+1.35% (9.43 mV) on VDD in run 12, against 3%. A wider pitch invalidates that
 figure. The block's share of the drop is counted from the crossings, and the
 chip's own drop above them adds to it.
 
@@ -482,17 +492,17 @@ chip's own drop above them adds to it.
 ========
 
 The block's power on the bench's sustained workload is listed below, from the
-sign-off power check of run 08 at TT, with the activity of the workload run
-simulated without cell delays.
+sign-off power check of run 12 at TT, with the activity of the workload run
+simulated without cell delays. Glitch power is therefore left out.
 
 ======================== ============
 Part                     Power (mW)
 ======================== ============
-clock tree               5.28
-registers                6.66
-combinational logic      7.35
-SRAM macros, estimate    46.5
-Total                    65.8
+clock tree               5.74
+registers                7.27
+combinational logic      6.91
+SRAM macros, estimate    46.55
+Total                    66.47
 ======================== ============
 
 The SRAM figure is an estimate, because the macros have typical-only Liberty
@@ -506,15 +516,15 @@ the specification assumes.
 Macro                Count Clock pins   From Liberty,  Assumed, each  All (mW)
                            each         each (mW)      (mW)
 ==================== ===== ============ ============== ============== ===========
-fakeram7_256x32      1     1            3.00           2.0            5.0
-fakeram_256x64       2     1            3.00           2.0            10.0
-fakeregfile_128x64   4     2            5.89           2.0            31.6
-Total                7                                                46.5
+fakeram7_256x32      1     1            3.00           2.0            5.00
+fakeram_256x64       2     1            3.00           2.0            10.00
+fakeregfile_128x64   4     2            5.89           2.0            31.56
+Total                7                                                46.55
 ==================== ===== ============ ============== ============== ===========
 
 The power grid was sized for the specification's 2 mW for each macro (14 mW
-for the seven). The IR check of run 08 took each macro's figure from the table
-above, 46.5 mW for the seven, so the drop of section 10 was judged with more
+for the seven). The IR check of run 12 took each macro's figure from the table
+above, 46.55 mW for the seven, so the drop of section 10 was judged with more
 SRAM current than the grid was sized for. Real memories will replace both
 figures. The block's power must be taken from the netlist and SPEF with the
 chip's own activity, because the timing views carry none.
@@ -522,14 +532,37 @@ chip's own activity, because the timing views carry none.
 12 Items not signed off
 =======================
 
-**The block is not signed off.** The items below are open in run 08 and
-listed in the sign-off configuration's pending list.
+The block is signed off. The sign-off run of run 12 passed every check that
+applies to an ASAP7 block, and no item is pending. The items below lie outside
+that sign-off or rest on estimates, and the chip must allow for them.
 
-- Score stage balance. The worst register-to-register delays of stages S1 to
-  S5 spread over 350.1 ps at SS on the extracted parasitics, against 140 ps.
-  The beam insertion (S5) is the longest stage.
-- Scan-enable slew. 24 scan-enable pins of clock gates reach up to 330.5 ps
-  at FF, against the 320 ps limit.
-
-Every figure that rests on the SRAM models (their timing, power and IR drop)
-is an estimate, because the models are typical-only.
+- SRAM models. The kit's SRAM macros have typical-only Liberty views, so every
+  figure that rests on them is an estimate. These are the timing of the paths
+  through the macros, which sign-off derates by 10%, the SRAM power of
+  section 11 and the IR drop of section 10, which takes that power. Real
+  memories will replace them.
+- Hold in flat timing. The worst hold slack is +4.0 ps at FF, on one
+  register-to-register path in the hop unit
+  (``u_hop_unit/g_new_id[1].id_copy[17]`` to
+  ``u_hop_unit/g_slot[27].slot_id[17]``). The specification (section 11) aims
+  at about 6 ps at the block's sign-off, because a block's hold reads 4 to
+  6 ps worse in flat timing at a top, and this path has 2 ps less. It lies
+  inside the block and the views do not carry it. The chip's flat hold check
+  with the netlist and SPEF must cover it.
+- Timing views. The LEF and Liberty views leave out the items of section 5.3,
+  and the chip's timing with the views must keep the margins given there.
+- SRAM layout. The GDS leaves the seven SRAM macros empty, as the kit gives
+  them (section 2.2). The chip's GDS merge must fill them in where real
+  memories exist.
+- LVS. ASAP7 has no LVS deck. The block's LVS traced the metal and vias of
+  the GDS to the cells' pins and found no open or short on any of its 55,443
+  nets, but it extracted no device, and it took the SRAM macros as their LEF
+  pins.
+- DRC. The sign-off DRC ran the deck on 47 of the die's 231 windows and found
+  no violation. It does not judge 19,731 markers in 16 rules that the kit's
+  stock blocks break too. The chip's own DRC must cover the whole block.
+- Antennas. The kit has no antenna rules. No antenna check was run, and the
+  abstract carries no antenna figures.
+- Equivalence. The final netlist was proved equal to the synthesized one with
+  ``scan_en`` low only. The scan paths are covered by the shift simulation of
+  every chain (section 9).

@@ -93,9 +93,9 @@ assertions firing: all eight fired in its run at the RTL of this change.
 ======================
 
 signoff's mutants and coverage checks run on every landing. The whole sign-off
-run on the frozen RTL (run 08) caught 93.3% of the mutants over all modules and
-90.0% of those in control logic, with 99.1% of lines and 98.5% of branches
-covered.
+of run 12 (RTL of commit 301c903) caught 93.3% of the mutants over all modules
+(28 of 30) and 90.0% of those in control logic (18 of 20), with 99.2% of lines
+and 98.5% of branches covered.
 
 Four survivors change no port behaviour in any reachable state, and no test can
 catch them. They are listed below with the reason.
@@ -144,11 +144,16 @@ check_scan_shift.sh        copies of a placed database with one chain link cut, 
                            one clock gate's test enable tied low
 check-ir-sources (make)    a copy of signoff/isiro_vse.sources.toml with one feed point
                            moved by 40 nm
+report_risks.tcl           a database name that does not exist, a copy with the weight
+                           register pattern changed to one that matches nothing, a
+                           corrupt SPEF, and the unrouted database of the clock tree
+                           stage (each exit 2, "cannot run")
 ========================== ================================================================
 
-The fanout, stage balance and scan shift scripts also run on the final
-database (`make -f flow/flow.mk checks-final`), the stage balance there on the
-extracted SPEF with the functional SDC.
+The fanout, SLVT share, stage balance and scan shift scripts also run on the
+final database (`make -f flow/flow.mk checks-final`), the stage balance there
+on the extracted SPEF with the functional SDC. report_risks.tcl is a report
+for the specification's section 12, not a check with a limit.
 
 5 Known gaps
 ============

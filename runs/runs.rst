@@ -33,7 +33,18 @@ Run RTL                          Stage       WNS (ps)   TNS (ps)   Hold (ps)  Ov
 08  9b21e91, frozen outline      signoff     +2.1       0          +5.1       0               0     n/a        55,094
 09  run 08 + slew ECO            det. route  n/a        n/a        n/a        n/a             stop  n/a        n/a
 10  run 08 + ECO, full re-route  signoff     +3.8       0          +5.1       0               13604 n/a        55,095
+11  trial D (RTL of 745e3b7)     clock tree  +17.4 (1)  n/a        n/a        n/a             n/a   n/a        n/a
+12  f096322, two-stage insertion placement   +59.8      0          n/a        n/a             n/a   10,939     52,255
+12  f096322, two-stage insertion clock tree  +11.7      0          +12.0      n/a             n/a   11,250     53,970
+12  f096322, two-stage insertion global rt.  +13.1      0          +12.0      0               n/a   11,536     57,882
+12  f096322, two-stage insertion det. route  n/a        n/a        n/a        n/a             0     n/a        n/a
+12  f096322, two-stage insertion signoff     +14.0      0          +4.0       0               0     n/a        54,994
 === ============================ =========== ========== ========== ========== =============== ===== ========== ========
+
+(1) Run 11's figure is the functional SDC's after the tree. Its trials are
+compared by stage balance in their record. From run 12 on, the flow SDC times
+scan_en against 100 MHz shift clocks after the tree, so the flow's figures
+hold no scan_en misses.
 
 Between runs 02 and 03 the flow moved the pass-through port and hold buffers
 into the fences and the table SRAM 12 um east, which took a global route of
