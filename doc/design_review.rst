@@ -146,7 +146,7 @@ the top-level testbench in design.json.
        block-carry prefix go to S3, the compare uses four 16-bit parts, and the
        part bits are registered twice (specification section 7).
      - four trials to the clock tree (run 11), stage-balance script on the
-       final parasitics (run 12)
+       final parasitics (run 12: 74.8 ps spread, S3 619.6 ps to S2 694.4 ps)
    * - DR-16
      - A rejected frame that finishes loading while the previous query's
        results are held back could clear the beam under the stream.

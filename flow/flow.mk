@@ -174,3 +174,8 @@ review-final:
 	DATABASE=$(FINAL_DB) SDC=$(FUNC_SDC) SPEF=$(FINAL_SPEF) REVIEW_DIR=$(FLOW_WORK)/review/final \
 	  QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_splash -no_settings -threads 4 -gui $(FLOW_DIR)review.tcl
+
+# The README's picture, the units picture of review-final at 800 x 400
+.PHONY: layout-picture
+layout-picture: review-final
+	magick $(FLOW_WORK)/review/final/units.png -resize 800x400 -colors 256 PNG8:$(PROJECT_ROOT)/runs/layout.png
