@@ -145,3 +145,21 @@ total           3,903   284.5
 
 Not run here: the views' read-back against flat timing, whose figures are in
 the integration notes.
+
+Run 13: the clean rebuild
+=========================
+
+`make signoff` at eight threads in a clean clone of commit b46ccb9, with an
+empty build folder, rebuilt every stage with the same database (the sha1 of
+each stage's .odb equal to run 12's, from 1_synth to 6_1_fill), found nothing
+to repair in the ECO stage, wrote the views, which sign-off's rebuilt check
+held equal to the committed ones, and ended::
+
+    SIGNOFF PASS isiro_vse: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+The lock check was not applicable there because the clone stands alone,
+without the folder of locked limits beside it. It passed in run 12's
+sign-off in the project's own checkout. Every own check passed as in run 12.
+The run took 150 minutes, of which detailed routing took 105.
+`signoff run --release` on run 12's layout passed too (30 checks, record
+among them).
