@@ -167,3 +167,5 @@ if {[llength $port_loads] == 1} {
 }
 set removed [remove_tree_buffers $scan_enable]
 utl::info FLW 912 "scan_en tree: $removed placement buffers removed, [build_buffer_tree $scan_enable scan_enable]"
+
+source [file join [file dirname [info script]] spare_cells.tcl]

@@ -1,5 +1,5 @@
 # ============================================================================
-# check_floorplan.py: outline, macros, pins, fences, layers and chains
+# check_floorplan.py: outline, macros, pins, fences, layers, chains and spares
 # ============================================================================
 
 # Usage: DESIGN_FILE=design.odb openroad -python -exit check_floorplan.py
@@ -315,6 +315,7 @@ def reaches_port(net, port):
     return False
 
 
+on_chain_names = set()
 if not stitched:
     print(f"  {len(flops)} scan flops, no chain stitched yet")
 elif len(stitched) != len(flops):
@@ -347,6 +348,143 @@ else:
         print(f"  chain {chain:2d}: {length} flops")
     if len(on_chain) != len(flops):
         fail(f"{len(flops) - len(on_chain)} scan flops lie on no chain")
+    on_chain_names = on_chain
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Each cluster holds this mix, all LVT. AO22 with a spare inverter stands in
+# for a 2:1 mux, which the kit lacks.
+SPARE_MIX = {
+    "inv": ("INVx2_ASAP7_75t_L", 2),
+    "buf": ("BUFx2_ASAP7_75t_L", 1),
+    "nand2": ("NAND2x2_ASAP7_75t_L", 1),
+    "nor2": ("NOR2x2_ASAP7_75t_L", 1),
+    "aoi21": ("AOI21x1_ASAP7_75t_L", 1),
+    "oai21": ("OAI21x1_ASAP7_75t_L", 1),
+    "aoi22": ("AOI22x1_ASAP7_75t_L", 1),
+    "oai22": ("OAI22x1_ASAP7_75t_L", 1),
+    "ao22": ("AO22x2_ASAP7_75t_L", 1),
+    "dff": ("DFFHQNx2_ASAP7_75t_L", 1),
+    "tielo": ("TIELOx1_ASAP7_75t_L", 2),
+}
+SPARE_REACH_UM = 15.0
+SPARE_AREA_PERCENT = (1.0, 2.0)
+SAMPLE_STEP_UM = 1.0
+SPARE_NAME = re.compile(r"^spare_([^_]+)_([a-z0-9]+)_(\d+)$")
+
+print("Spare cells")
+spares = [inst for inst in cells if inst.getName().startswith("spare_")]
+clusters = {}
+for inst in spares:
+    match = SPARE_NAME.match(inst.getName())
+    if match is None or match.group(2) not in SPARE_MIX:
+        fail(f"spare {inst.getName()} has no known cluster and type")
+        continue
+    cluster, kind = match.group(1), match.group(2)
+    if inst.getMaster().getName() != SPARE_MIX[kind][0]:
+        fail(f"spare {inst.getName()} is a {inst.getMaster().getName()}, expected {SPARE_MIX[kind][0]}")
+    clusters.setdefault(cluster, {}).setdefault(kind, []).append(inst)
+
+if not spares and not stitched:
+    print("  no spare cells before the chains are stitched")
+elif not spares:
+    fail("the chains are stitched but the design holds no spare cells")
+else:
+    for cluster, members in sorted(clusters.items()):
+        for kind, (master_name, count) in SPARE_MIX.items():
+            found = len(members.get(kind, []))
+            if found != count:
+                fail(f"cluster {cluster} holds {found} {kind} spares, planned {count}")
+    totals = {kind: sum(len(members.get(kind, [])) for members in clusters.values()) for kind in SPARE_MIX}
+    print(f"  {len(clusters)} clusters, {len(spares)} cells: "
+          + ", ".join(f"{kind} {count}" for kind, count in totals.items()))
+
+    # Area against the other standard cells, taps and fillers left out
+    def area(inst):
+        return inst.getMaster().getWidth() * inst.getMaster().getHeight() / (um * um)
+    spare_area = sum(area(inst) for inst in spares)
+    logic_area = sum(area(inst) for inst in cells if not inst.getName().startswith("spare_")
+                     and not inst.getMaster().isFiller() and not inst.getMaster().getName().startswith("TAPCELL"))
+    share = 100.0 * spare_area / logic_area
+    print(f"  {spare_area:.1f} um2, {share:.2f}% of {logic_area:.0f} um2 of standard cells")
+    if not SPARE_AREA_PERCENT[0] <= share <= SPARE_AREA_PERCENT[1]:
+        fail(f"spare area is {share:.2f}% of the standard cells, planned "
+             f"{SPARE_AREA_PERCENT[0]} to {SPARE_AREA_PERCENT[1]}%")
+
+    # Ties, open outputs, dont_touch and chains
+    open_faults = 0
+    for inst in spares:
+        name = inst.getName()
+        if not inst.isDoNotTouch():
+            fail(f"spare {name} is not dont_touch")
+        if inst.getMaster().getName().startswith("SDF") or name in on_chain_names:
+            fail(f"spare {name} lies on a scan chain")
+        is_tie = inst.getMaster().getName().startswith("TIELO")
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            pin = f"{name}/{iterm.getMTerm().getName()}"
+            if iterm.isInputSignal():
+                driver = None if net is None else next(
+                    (term for term in net.getITerms() if term.isOutputSignal()), None)
+                if driver is None or not driver.getInst().getMaster().getName().startswith("TIELO") \
+                        or not driver.getInst().getName().startswith("spare_"):
+                    fail(f"spare input {pin} is not tied to a spare tie cell")
+            elif iterm.isOutputSignal() and net is not None:
+                loads = [term for term in net.getITerms() if term.getInst().getName() != name]
+                foreign = [term for term in loads if not term.getInst().getName().startswith("spare_")]
+                if not is_tie and (loads or list(net.getBTerms())):
+                    open_faults += 1
+                    fail(f"spare output {pin} drives {net.getName()}")
+                elif is_tie and (foreign or list(net.getBTerms())):
+                    fail(f"spare tie {pin} also drives logic outside the spares")
+    print(f"  inputs tied, outputs open: {open_faults} outputs in use")
+
+    # Every free point of the core within reach of each type
+    keepouts = []
+    for macro in macros:
+        box = macro.getBBox()
+        keepouts.append((box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo))
+    for region in block.getRegions():
+        if region.getRegionType() == "EXCLUSIVE":
+            for box in region.getBoundaries():
+                keepouts.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    centres = {}
+    for members in clusters.values():
+        for kind, insts in members.items():
+            for inst in insts:
+                box = inst.getBBox()
+                centres.setdefault(kind, []).append(((box.xMin() + box.xMax()) / (2 * um),
+                                                     (box.yMin() + box.yMax()) / (2 * um)))
+    step = int(SAMPLE_STEP_UM * um)
+    samples = []
+    for x in range(core.xMin() + step // 2, core.xMax(), step):
+        for y in range(core.yMin() + step // 2, core.yMax(), step):
+            if not any(a <= x <= c and b <= y <= d for a, b, c, d in keepouts):
+                samples.append((x / um, y / um))
+    print(f"  {len(samples)} samples of the free core, {SAMPLE_STEP_UM} um apart")
+    for kind in SPARE_MIX:
+        if kind == "tielo":
+            continue
+        points = centres.get(kind, [])
+        if not points:
+            fail(f"no {kind} spare")
+            continue
+        worst = 0.0
+        misses = []
+        for x, y in samples:
+            distance = min(abs(px - x) + abs(py - y) for px, py in points)
+            worst = max(worst, distance)
+            if distance > SPARE_REACH_UM:
+                misses.append((distance, x, y))
+        print(f"  {kind:6s} farthest point {worst:5.1f} um")
+        if misses:
+            distance, x, y = max(misses)
+            fail(f"{len(misses)} free points lie beyond {SPARE_REACH_UM} um of a {kind} spare, "
+                 f"the farthest {distance:.1f} um at ({x:.1f}, {y:.1f})")
 
 if failures:
     print(f"{len(failures)} failures")

@@ -246,19 +246,35 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend status $state
 }
 
-# Every scan flop must lie on a chain
+# Every scan flop must lie on a chain. Spare flops stay off the chains, with
+# their clock held low by a tie cell until a fix uses them.
+proc tied_low {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [driver_of $net]
+  return [expr {$driver ne "NULL" && [string match "TIELO*" [[[$driver getInst] getMaster] getName]]}]
+}
+
 set scan_flops 0
 set other_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {[string match "SDF*" $master_name]} {
     incr scan_flops
   } elseif {[regexp {^(DFF|ASYNC_DFF|DHL|DLL)} $master_name]} {
-    incr other_flops
+    set clock [$inst findITerm CLK]
+    if {[string match "spare_*" [$inst getName]] && $clock ne "NULL" && [tied_low $clock]} {
+      incr spare_flops
+    } else {
+      incr other_flops
+    }
   }
 }
 set chained [dict size $on_chain]
-puts "scan flops $scan_flops, on chains $chained, other sequential cells $other_flops"
+puts "scan flops $scan_flops, on chains $chained, spare flops $spare_flops, other sequential cells $other_flops"
 if {$chained != $scan_flops || $other_flops > 0} {
   incr faults
   puts "[expr {$scan_flops - $chained}] scan flops and $other_flops other sequential cells lie on no chain"
