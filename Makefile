@@ -8,7 +8,7 @@ CONFIG       := signoff/isiro_vse.toml
 FLOW         := $(MAKE) --no-print-directory -f flow/flow.mk
 RESULTS      := build/flow/results/asap7/isiro_vse/base
 
-.PHONY: all test model-test cases check-cases function reset-x flow-place early checks \
+.PHONY: all test model-test cases check-cases function reset-x overlap flow-place early checks \
         synth place route final signoff views clean
 
 all: test
@@ -17,7 +17,7 @@ all: test
 # Tests run on every landing
 # ----------------------------------------------------------------------------
 
-test: model-test check-cases function reset-x flow-place early checks
+test: model-test check-cases function reset-x overlap flow-place early checks
 
 model-test:
 	python3 -m unittest discover -s model -v
@@ -37,6 +37,10 @@ function:
 # Four-state run from reset through a first query (Icarus)
 reset-x:
 	scripts/run_check.sh reset_x scripts/check_reset_x.sh
+
+# Forbidden insertion overlaps, each reported by its own beam assertion
+overlap:
+	scripts/run_check.sh overlap scripts/check_overlap.sh
 
 flow-place:
 	$(FLOW) place

@@ -66,8 +66,10 @@ timescale = "1ns/1ps"
 plusargs  = ["+seed=1"]
 
 # Score pipeline alone, with its latency, random and then directed at the
-# insertion hazards. The case overlap is left out, because it breaks the
-# insertion rules on purpose and always fails.
+# insertion hazards. The last three cases are the design review's equal keys,
+# core reset in S5 and S6, and a hop unit that counts a score retire and a
+# discard in one cycle. The case overlap breaks the insertion rules on purpose
+# and always fails, so scripts/check_overlap.sh runs it instead.
 [[extra_bench]]
 top       = "score_pipeline_tb"
 files     = ["tb/score_pipeline_tb.sv"]
@@ -83,6 +85,9 @@ plusargs  = [
   "+case=clear +seed=4",
   "+case=expand",
   "+case=results +seed=5",
+  "+case=equal_keys",
+  "+case=reset_insert",
+  "+case=retire_discard",
 ]
 
 # ----------------------------------------------------------------------------

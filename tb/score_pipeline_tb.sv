@@ -1,5 +1,5 @@
 // ============================================================================
-// score_pipeline_tb.sv: multiply array and beam unit, scores and latency
+// score_pipeline_tb.sv: multiply array, beam unit and hop retire count
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -111,6 +111,14 @@ module score_pipeline_tb #(
     logic [COPIES-1:0][31:0]     beam_score_value;
     logic [COPIES-1:0][23:0]     beam_score_id;
 
+    // The case retire_discard hands the beam controls to a hop unit
+    logic                        hop_control = 1'b0;
+    logic                        unit_clear;
+    logic                        unit_expand_request;
+    logic                        unit_result_start;
+    logic                        unit_result_error;
+    logic                        unit_result_hop_limit;
+
     assign beam_score_valid = inject ? inject_valid : score_valid;
     assign beam_score_value = inject ? {COPIES{inject_value}} : score_value;
     assign beam_score_id    = inject ? {COPIES{inject_id}} : score_id;
@@ -139,20 +147,90 @@ module score_pipeline_tb #(
         .score_value      (beam_score_value),
         .score_id         (beam_score_id),
         .score_retire     (score_retire),
-        .beam_clear       (beam_clear),
-        .expand_request   (expand_request),
+        .beam_clear       (unit_clear),
+        .expand_request   (unit_expand_request),
         .expand_done      (expand_done),
         .expand_found     (expand_found),
         .expand_id        (expand_id),
-        .result_start     (result_start),
-        .result_error     (result_error),
-        .result_hop_limit (result_hop_limit),
+        .result_start     (unit_result_start),
+        .result_error     (unit_result_error),
+        .result_hop_limit (unit_result_hop_limit),
         .result_data      (result_data),
         .result_valid     (result_valid),
         .result_last      (result_last),
         .result_ready     (result_ready),
         .result_done      (result_done),
         .result_busy      (result_busy)
+    );
+
+    // ========================================================================
+    // Hop unit
+    // ========================================================================
+    // The bench stands in for the query loader, the ring node and the vector
+    // buffer. It answers every read request at once and pulses
+    // discard_retire itself.
+    logic                        load_done = 1'b0;
+    logic                        load_taken;
+    logic [23:0]                 hop_entry_id = '0;
+    logic [15:0]                 hop_limit = 16'd1;
+    logic                        hop_beam_clear;
+    logic                        hop_expand_request;
+    logic                        hop_result_start;
+    logic                        hop_result_error;
+    logic                        hop_result_hop_limit;
+    logic                        discard_retire = 1'b0;
+    logic                        axi_error = 1'b0;
+    logic [31:0][23:0]           slot_ids;
+    logic [5:0]                  axi_arid;
+    logic [39:0]                 axi_araddr;
+    logic                        axi_arvalid;
+    logic                        list_beat_valid = 1'b0;
+    logic                        list_beat_last = 1'b0;
+    logic [255:0]                list_beat_data = '0;
+
+    assign unit_clear            = hop_control ? hop_beam_clear : beam_clear;
+    assign unit_expand_request   = hop_control ? hop_expand_request : expand_request;
+    assign unit_result_start     = hop_control ? hop_result_start : result_start;
+    assign unit_result_error     = hop_control ? hop_result_error : result_error;
+    assign unit_result_hop_limit = hop_control ? hop_result_hop_limit : result_hop_limit;
+
+    hop_unit u_hop (
+        .clk                (clk),
+        .core_rst           (core_rst),
+        .scan_en            (1'b0),
+        .load_done          (load_done),
+        .load_rejected      (1'b0),
+        .load_busy          (1'b0),
+        .load_taken         (load_taken),
+        .scoring_busy       (),
+        .snapshot_done      (1'b1),
+        .cfg_graph_base     (32'h0001_0000),
+        .cfg_vector_base    (32'h0000_0000),
+        .cfg_entry_id       (hop_entry_id),
+        .cfg_hop_limit      (hop_limit),
+        .status_busy        (),
+        .status_query_count (),
+        .beam_clear         (hop_beam_clear),
+        .expand_request     (hop_expand_request),
+        .expand_done        (expand_done),
+        .expand_found       (expand_found),
+        .expand_id          (expand_id),
+        .score_retire       (score_retire),
+        .result_start       (hop_result_start),
+        .result_error       (hop_result_error),
+        .result_hop_limit   (hop_result_hop_limit),
+        .result_done        (result_done),
+        .discard_retire     (discard_retire),
+        .axi_error          (axi_error),
+        .slot_ids           (slot_ids),
+        .axi_arid           (axi_arid),
+        .axi_araddr         (axi_araddr),
+        .axi_arvalid        (axi_arvalid),
+        .axi_arready        (1'b1),
+        .list_beat_valid    (list_beat_valid),
+        .list_beat_last     (list_beat_last),
+        .list_beat_error    (1'b0),
+        .list_beat_data     (list_beat_data)
     );
 
     // ========================================================================
@@ -277,14 +355,27 @@ module score_pipeline_tb #(
         return id_a < id_b;
     endfunction
 
-    // Returns the rank taken, or -1 when the score falls off a full beam
+    // Returns the rank taken, or -1 when the score falls off a full beam.
+    // A key equal to a stored one ranks below it.
+    int          equal_keys = 0;
+    int          equal_keys_dropped = 0;
+
     function automatic int beam_insert(logic [31:0] score, logic [23:0] id);
         int place;
         place = 0;
-        while (place < beam_count && ranks_above(beam_score[place], beam_id[place], score, id))
+        for (int i = 0; i < beam_count; i++)
+            if (beam_score[i] == score && beam_id[i] == id) begin
+                equal_keys++;
+                break;
+            end
+        while (place < beam_count && !ranks_above(score, id, beam_score[place], beam_id[place]))
             place++;
-        if (place >= BEAM_WIDTH)
+        if (place >= BEAM_WIDTH) begin
+            if (beam_score[BEAM_WIDTH - 1] == score && beam_id[BEAM_WIDTH - 1] == id
+                && beam_expanded[BEAM_WIDTH - 1])
+                equal_keys_dropped++;
             return -1;
+        end
         for (int i = BEAM_WIDTH - 1; i > place; i--) begin
             beam_score[i] = beam_score[i - 1];
             beam_id[i] = beam_id[i - 1];
@@ -430,9 +521,9 @@ module score_pipeline_tb #(
         end
 
         // Beam clear
-        if (beam_clear) begin
+        if (unit_clear) begin
             if (score_valid[0] || score_retire)
-                fail("bench drove beam_clear with a score in S5 or S6");
+                fail("beam_clear with a score in S5 or S6");
             if (cycle - last_retire == 1)
                 clears_after_retire++;
             last_clear = cycle;
@@ -461,9 +552,9 @@ module score_pipeline_tb #(
             void'(expand_expect_found.pop_front());
             void'(expand_expect_id.pop_front());
         end
-        if (expand_request) begin
+        if (unit_expand_request) begin
             if (score_valid[0] || score_retire)
-                fail("bench drove expand_request with a score in S5 or S6");
+                fail("expand_request with a score in S5 or S6");
             best = best_unexpanded();
             expand_due.push_back(cycle + EXPAND_CYCLES);
             expand_expect_found.push_back(best >= 0);
@@ -483,15 +574,16 @@ module score_pipeline_tb #(
                 if (result_valid || result_busy || result_done)
                     fail($sformatf("result port valid %b busy %b done %b with no stream", result_valid,
                                    result_busy, result_done));
-                if (result_start) begin
+                if (unit_result_start) begin
                     if (score_valid[0] || score_retire)
-                        fail("bench drove result_start with a score in S5 or S6");
+                        fail("result_start with a score in S5 or S6");
                     for (int i = 0; i < RESULT_BEATS; i++)
                         if (i < beam_count)
-                            stream_expected[i] = {beam_score[i], 5'b0, result_hop_limit, result_error, 1'b1,
-                                                  beam_id[i]};
+                            stream_expected[i] = {beam_score[i], 5'b0, unit_result_hop_limit, unit_result_error,
+                                                  1'b1, beam_id[i]};
                         else
-                            stream_expected[i] = {32'h0, 5'b0, result_hop_limit, result_error, 1'b0, 24'h0};
+                            stream_expected[i] = {32'h0, 5'b0, unit_result_hop_limit, unit_result_error, 1'b0,
+                                                  24'h0};
                     if (cycle - last_retire == 1) begin
                         streams_after_retire++;
                         for (int i = 0; i < RESULT_BEATS && i < beam_count; i++)
@@ -546,6 +638,116 @@ module score_pipeline_tb #(
             monitor_cycle();
 
     // ========================================================================
+    // Core reset monitor
+    // ========================================================================
+    // The insert flags are cleared by a core reset, so from the first reset
+    // edge on no score is compared, retired or written until a new vector
+    // comes through.
+    bit          reset_before = 1'b1;
+    int          resets_in_compare = 0;
+    int          resets_in_insert = 0;
+
+    always @(posedge clk) begin
+        if (checking && cycle > 1 && reset_before && (score_valid[0] !== 1'b0 || score_retire !== 1'b0))
+            fail($sformatf("score_valid %b score_retire %b in a cycle after a core reset edge", score_valid[0],
+                           score_retire));
+
+        // First reset cycle: the model forgets everything in flight
+        if (checking && core_rst && !reset_before) begin
+            if (score_valid[0] === 1'b1)
+                resets_in_compare++;
+            if (score_retire === 1'b1)
+                resets_in_insert++;
+            pending_score.delete();
+            pending_id.delete();
+            read_cycle.delete();
+            in_flight = 0;
+            compare_held = 1'b0;
+            expand_due.delete();
+            expand_expect_found.delete();
+            expand_expect_id.delete();
+            stream_state = 0;
+            beam_count = 0;
+            last_compare = -100;
+            last_retire = -100;
+            last_clear = -100;
+            last_stream_end = -100;
+        end
+        reset_before = core_rst;
+    end
+
+    // ========================================================================
+    // Hop monitor
+    // ========================================================================
+    // Every vector that the hop unit requests retires once, by its score in
+    // S6 or by a discard, and the hop ends when the last one has retired. A
+    // score retire and a discard in one cycle count as two.
+    int          hop_requested = 0;
+    int          hop_retired = 0;
+    longint      hop_last_retire = -100;
+    bit          hop_last_double = 1'b0;
+    bit          hop_list_requested = 1'b0;
+    bit          hop_error_seen = 1'b0;
+    logic [23:0] hop_nodes [$];
+    int          retire_discard_cycles = 0;
+    int          hops_ended = 0;
+    int          hops_ending_double = 0;
+
+    always @(posedge clk) begin
+        if (hop_control && !core_rst) begin
+            if (load_taken) begin
+                hop_requested = 0;
+                hop_retired = 0;
+                hop_error_seen = 1'b0;
+                hop_nodes.delete();
+            end
+
+            // Read requests, answered at once
+            if (axi_arvalid) begin
+                if (axi_arid == 6'd32) begin
+                    hop_list_requested = 1'b1;
+                end else begin
+                    hop_requested++;
+                    hop_nodes.push_back(axi_araddr[30:7]);
+                end
+            end
+            if (axi_error)
+                hop_error_seen = 1'b1;
+
+            // Retires
+            if (score_retire || discard_retire) begin
+                hop_retired += int'(score_retire) + int'(discard_retire);
+                hop_last_retire = cycle;
+                hop_last_double = score_retire && discard_retire;
+                if (hop_last_double)
+                    retire_discard_cycles++;
+                if (hop_retired > hop_requested)
+                    fail($sformatf("%0d retires for %0d vectors requested", hop_retired, hop_requested));
+            end
+
+            // Hop end, seen as the expansion request that follows it
+            if (hop_expand_request) begin
+                if (hop_retired != hop_requested)
+                    fail($sformatf("hop ended with %0d of %0d vectors retired", hop_retired, hop_requested));
+                else if (hop_requested != 0 && cycle - hop_last_retire != 2)
+                    fail($sformatf("hop ended %0d cycles after its last retire, expected 2",
+                                   cycle - hop_last_retire));
+                hops_ended++;
+                if (hop_requested != 0 && hop_last_double)
+                    hops_ending_double++;
+                hop_requested = 0;
+                hop_retired = 0;
+            end else if (hop_requested != 0 && hop_retired == hop_requested && cycle - hop_last_retire == 2) begin
+                fail($sformatf("no hop end two cycles after the last of %0d vectors retired", hop_requested));
+            end
+
+            if (hop_result_start && hop_result_error !== hop_error_seen)
+                fail($sformatf("result_error %b after a search with error responses %b", hop_result_error,
+                               hop_error_seen));
+        end
+    end
+
+    // ========================================================================
     // Stimulus plan
     // ========================================================================
     // A plan lists what is driven in each cycle of a stretch, counted from
@@ -558,6 +760,8 @@ module score_pipeline_tb #(
     bit          plan_expand [int];
     bit          plan_results [int];
     int          plan_ready [int];
+    bit          plan_discard [int];
+    int          plan_core_reset [int];
     int          plan_end;
     int          beat_free;
     int          compare_free;
@@ -572,11 +776,14 @@ module score_pipeline_tb #(
         plan_expand.delete();
         plan_results.delete();
         plan_ready.delete();
+        plan_discard.delete();
+        plan_core_reset.delete();
         plan_end = 0;
         beat_free = 0;
         compare_free = COMPARE_CYCLE;
         control_free = 0;
         plan_retire = -1;
+        ready_hold = -1;
     endfunction
 
     function automatic void next_vector(logic [31:0] score, logic [23:0] id, bit push = 1'b0);
@@ -625,6 +832,18 @@ module score_pipeline_tb #(
         plan_end = maximum(plan_end, at + STREAM_CYCLES + 2);
     endfunction
 
+    // A discard of an errored vector, as the vector buffer retires it
+    function automatic void next_discard(int at);
+        plan_discard[at] = 1'b1;
+        plan_end = maximum(plan_end, at + 1);
+    endfunction
+
+    // A core reset of the specification's shortest length, four cycles
+    function automatic void next_core_reset(int at);
+        plan_core_reset[at] = 4;
+        plan_end = maximum(plan_end, at + 6);
+    endfunction
+
     // ========================================================================
     // Stimulus
     // ========================================================================
@@ -643,6 +862,11 @@ module score_pipeline_tb #(
         result_error = 1'b0;
         result_hop_limit = 1'b0;
         result_ready = 1'b0;
+        discard_retire = 1'b0;
+        axi_error = 1'b0;
+        list_beat_valid = 1'b0;
+        list_beat_last = 1'b0;
+        list_beat_data = '0;
     endtask
 
     task automatic expect_score(logic [23:0] id, logic [7:0] codes [0:127]);
@@ -676,7 +900,9 @@ module score_pipeline_tb #(
     task automatic run_plan();
         longint base;
         int     beat;
+        int     reset_left;
         beat = -1;
+        reset_left = 0;
         #(DRIVE_DELAY);
         base = cycle;
         for (int k = 0; k < plan_end; k++) begin
@@ -694,6 +920,15 @@ module score_pipeline_tb #(
                 beat = (beat == 3) ? -1 : beat + 1;
             end
 
+            // Core reset, discards
+            if (plan_core_reset.exists(k))
+                reset_left = plan_core_reset[k];
+            core_rst = reset_left > 0;
+            if (reset_left > 0)
+                reset_left--;
+            discard_retire = plan_discard.exists(k);
+            axi_error = plan_discard.exists(k);
+
             // Beam controls
             beam_clear = plan_clear.exists(k);
             expand_request = plan_expand.exists(k);
@@ -704,7 +939,7 @@ module score_pipeline_tb #(
                 ready_percent = plan_ready[k];
                 ready_hold = base + k + STREAM_CYCLES;
             end
-            if (stream_state == 1 && stream_beats == RESULT_BEATS - 1)
+            if (ready_hold >= 0 && stream_state == 1 && stream_beats == RESULT_BEATS - 1)
                 result_ready = (cycle == ready_hold);
             else
                 result_ready = random_below(100) < ready_percent;
@@ -1106,47 +1341,238 @@ module score_pipeline_tb #(
         beam_readback();
     endtask
 
+    // A key equal to a stored one, the same ID twice, right behind its twin
+    // at the tightest spacing, then at the end, in the middle and at the top
+    // of a full beam whose entries are all expanded. At the end it ranks
+    // below the last entry and falls off, so the next expansion finds none.
+    task automatic case_equal_keys();
+        directed_start(32'h0100_0000);
+
+        plan_reset();
+        next_vector(32'h0000_5000, 24'h40);
+        next_vector(32'h0000_5000, 24'h40);
+        next_vector(32'h0000_6000, 24'h41);
+        next_vector(32'h0000_5000, 24'h40);
+        run_plan();
+        beam_readback();
+
+        clear_beam();
+        plan_reset();
+        for (int i = 0; i < BEAM_WIDTH; i++)
+            next_vector(32'(random_below(32'h00FF_FFFF)), 24'h500 + 24'(i));
+        run_plan();
+        beam_readback();
+
+        plan_reset();
+        next_vector(beam_score[BEAM_WIDTH - 1], beam_id[BEAM_WIDTH - 1]);
+        run_plan();
+        beam_readback();
+
+        plan_reset();
+        next_vector(beam_score[BEAM_WIDTH / 2], beam_id[BEAM_WIDTH / 2]);
+        next_vector(beam_score[0], beam_id[0]);
+        run_plan();
+        beam_readback();
+
+        plan_reset();
+        next_vector(beam_score[BEAM_WIDTH - 1], beam_id[BEAM_WIDTH - 1]);
+        run_plan();
+        beam_readback();
+    endtask
+
+    // A core reset whose first cycle is a score's S5, then one whose first
+    // cycle is its S6, each with the next vector in the array. The beam
+    // must read back empty, and a new query must then score normally.
+    task automatic case_reset_insert();
+        int id;
+        directed_start(32'h0100_0000);
+        id = 24'h3000;
+
+        for (int stage = 0; stage < 2; stage++) begin
+            plan_reset();
+            for (int i = 0; i < 4; i++)
+                next_vector(32'(random_below(32'h00FF_FFFF)), 24'(id++));
+            next_core_reset(plan_retire - 1 + stage);
+            next_vector(32'(random_below(32'h00FF_FFFF)), 24'(id++));
+            run_plan();
+            beam_readback();
+
+            // The weight chain shifts during a reset, so the query is loaded again.
+            load_weights();
+            plan_reset();
+            for (int i = 0; i < 3; i++)
+                next_vector(32'(random_below(32'h00FF_FFFF)), 24'(id++));
+            run_plan();
+            beam_readback();
+        end
+    endtask
+
+    // Frame handshake of the query loader
+    task automatic hop_start(logic [23:0] entry);
+        int waited;
+        hop_entry_id = entry;
+        hop_list_requested = 1'b0;
+        @(posedge clk);
+        #(DRIVE_DELAY);
+        load_done = 1'b1;
+        waited = 0;
+        #(DRIVE_DELAY);
+        while (!load_taken && waited < 1000) begin
+            @(posedge clk);
+            #(2 * DRIVE_DELAY);
+            waited++;
+        end
+        if (!load_taken)
+            fail("the hop unit never took the frame");
+        @(posedge clk);
+        #(DRIVE_DELAY);
+        load_done = 1'b0;
+    endtask
+
+    task automatic hop_wait_requests(int count);
+        int waited;
+        waited = 0;
+        while (hop_requested < count && waited < 200) begin
+            @(posedge clk);
+            #(DRIVE_DELAY);
+            waited++;
+        end
+        repeat (8) @(posedge clk);
+        #(DRIVE_DELAY);
+        if (hop_requested != count)
+            fail($sformatf("%0d vector requests, expected %0d", hop_requested, count));
+    endtask
+
+    // Neighbor list in four beats, answering the list request
+    task automatic hop_send_list(logic [23:0] ids [$]);
+        int waited;
+        int index;
+        waited = 0;
+        while (!hop_list_requested && waited < 100) begin
+            @(posedge clk);
+            #(DRIVE_DELAY);
+            waited++;
+        end
+        if (!hop_list_requested)
+            fail("no neighbor list request");
+        hop_list_requested = 1'b0;
+
+        for (int beat = 0; beat < 4; beat++) begin
+            @(posedge clk);
+            #(DRIVE_DELAY);
+            list_beat_valid = 1'b1;
+            list_beat_last = beat == 3;
+            for (int word = 0; word < 8; word++) begin
+                index = 8 * beat + word;
+                list_beat_data[32 * word +: 32] = (index < ids.size()) ? {8'h80, ids[index]} : {1'b0, 31'(random32())};
+            end
+        end
+        @(posedge clk);
+        #(DRIVE_DELAY);
+        idle_inputs();
+    endtask
+
+    // The hop unit drives the beam for two searches. In the neighbor hop of
+    // the first, the vectors retire in request order by the roles below: S by
+    // its score, D by a discard in the same cycle as the score before it, A
+    // by a discard in a cycle of its own, N by a discard in the cycle after
+    // a score retire. The hop thus ends on a score retire and a discard
+    // together. The second search has its entry vector discarded.
+    task automatic case_retire_discard();
+        string       roles;
+        logic [23:0] neighbors [$];
+        logic [23:0] nodes [$];
+        directed_start(32'h0100_0000);
+        ready_percent = 100;
+        hop_limit = 16'd1;
+        hop_control = 1'b1;
+
+        // Entry hop
+        hop_start(24'h00_0100);
+        hop_wait_requests(1);
+        plan_reset();
+        next_vector(32'd500, hop_nodes[0]);
+        plan_end = plan_retire + 12;
+        run_plan();
+
+        // Eleven new neighbors, one of them twice, and the entry again
+        for (int i = 0; i < 11; i++)
+            neighbors.push_back(24'h00_0110 + 24'(i));
+        neighbors.push_back(24'h00_0112);
+        neighbors.push_back(24'h00_0100);
+        hop_send_list(neighbors);
+        hop_wait_requests(11);
+        nodes = hop_nodes;
+
+        roles = "SDSASSDSNSD";
+        plan_reset();
+        for (int i = 0; i < roles.len() && i < nodes.size(); i++) begin
+            case (roles[i])
+                "S":     next_vector(32'd300 + 32'd45 * 32'(i), nodes[i]);
+                "D":     next_discard(plan_retire);
+                "A":     next_discard(plan_retire + 2);
+                default: next_discard(plan_retire + 1);
+            endcase
+        end
+        plan_end = maximum(plan_end, plan_retire + 40);
+        run_plan();
+
+        hop_control = 1'b0;
+        beam_readback();
+        hop_control = 1'b1;
+
+        // Entry vector discarded: an empty beam and the error flag
+        hop_start(24'h00_0200);
+        hop_wait_requests(1);
+        plan_reset();
+        next_discard(4);
+        plan_end = 40;
+        run_plan();
+        hop_control = 1'b0;
+    endtask
+
     // Forbidden overlaps, which the beam unit's assertions must report. This
-    // case never passes and is run by hand only.
+    // case never passes, and scripts/check_overlap.sh holds each overlap to
+    // the assertions that must fire.
     task automatic case_overlap();
         directed_start(32'h0100_0000);
         checking = 1'b0;
 
-        $display("overlap: beam_clear with a score in S5");
+        $display("overlap clear_s5: beam_clear with a score in S5");
         plan_reset();
         next_vector(32'd100, 24'h10);
         plan_clear[COMPARE_CYCLE] = 1'b1;
         run_plan();
 
-        $display("overlap: beam_clear with a score in S6");
+        $display("overlap clear_s6: beam_clear with a score in S6");
         next_vector(32'd101, 24'h11);
         plan_clear[RETIRE_CYCLE] = 1'b1;
         run_plan();
 
-        $display("overlap: expand_request with a score in S5");
+        $display("overlap expand_s5: expand_request with a score in S5");
         next_vector(32'd102, 24'h12);
         plan_expand[COMPARE_CYCLE] = 1'b1;
         run_plan();
 
-        $display("overlap: expand_request with a score in S6");
+        $display("overlap expand_s6: expand_request with a score in S6");
         next_vector(32'd103, 24'h13);
         plan_expand[RETIRE_CYCLE] = 1'b1;
         run_plan();
 
-        $display("overlap: second expand_request one cycle after the first");
+        $display("overlap expand_twice: second expand_request one cycle after the first");
         plan_expand[0] = 1'b1;
         plan_expand[1] = 1'b1;
         plan_end = 4;
         run_plan();
 
-        $display("overlap: score in S5 during a result stream");
+        $display("overlap stream_score: score in S5 during a result stream");
         plan_results[0] = 1'b1;
         plan_ready[0] = 100;
         next_vector(32'd104, 24'h14);
         plan_end = STREAM_CYCLES;
         run_plan();
 
-        $display("overlap: result_start during a result stream");
+        $display("overlap stream_restart: result_start during a result stream");
         plan_results[0] = 1'b1;
         plan_ready[0] = 100;
         plan_results[3] = 1'b1;
@@ -1154,22 +1580,17 @@ module score_pipeline_tb #(
         plan_end = STREAM_CYCLES;
         run_plan();
 
-        $display("overlap: two scores one cycle apart");
-        #(DRIVE_DELAY);
-        inject = 1'b1;
-        inject_valid = '1;
-        inject_value = 32'd105;
-        inject_id = 24'h15;
-        @(posedge clk);
-        #(DRIVE_DELAY);
-        inject_value = 32'd106;
-        inject_id = 24'h16;
-        @(posedge clk);
-        #(DRIVE_DELAY);
-        inject_valid = '0;
-        repeat (10) @(posedge clk);
+        // Scores 1, 2 and 3 cycles apart break the spacing rule, and 4 is the
+        // tightest spacing allowed.
+        for (int spacing = 1; spacing <= 4; spacing++) begin
+            $display("overlap scores_%0d: two scores %0d cycle%s apart", spacing, spacing, (spacing == 1) ? "" : "s");
+            inject_score(32'd100 + 32'(2 * spacing), 24'h20 + 24'(2 * spacing));
+            repeat (spacing - 1) @(posedge clk);
+            inject_score(32'd101 + 32'(2 * spacing), 24'h21 + 24'(2 * spacing));
+            repeat (10) @(posedge clk);
+        end
 
-        $display("overlap: score copies that disagree");
+        $display("overlap copies: score copies that disagree");
         #(DRIVE_DELAY);
         inject_valid = COPIES'(1);
         inject_value = 32'd107;
@@ -1179,7 +1600,20 @@ module score_pipeline_tb #(
         inject_valid = '0;
         repeat (10) @(posedge clk);
         inject = 1'b0;
+        $display("overlap end");
         fail("case overlap drives forbidden overlaps and never passes");
+    endtask
+
+    // One score straight into the beam, valid for one cycle
+    task automatic inject_score(logic [31:0] value, logic [23:0] id);
+        #(DRIVE_DELAY);
+        inject = 1'b1;
+        inject_valid = '1;
+        inject_value = value;
+        inject_id = id;
+        @(posedge clk);
+        #(DRIVE_DELAY);
+        inject_valid = '0;
     endtask
 
     // ========================================================================
@@ -1209,6 +1643,9 @@ module score_pipeline_tb #(
             "clear":      case_clear();
             "expand":     case_expand();
             "results":    case_results();
+            "equal_keys":     case_equal_keys();
+            "reset_insert":   case_reset_insert();
+            "retire_discard": case_retire_discard();
             "overlap":    case_overlap();
             default:      fail($sformatf("unknown case %s", name));
         endcase
@@ -1235,6 +1672,26 @@ module score_pipeline_tb #(
             fail("case expand: an expansion was not at the planned cycle");
         if (name == "results" && (counts[6] == 0 || counts[7] == 0 || counts[8] == 0))
             fail("case results: a result stream was not at the planned cycle");
+
+        // Design review cases, each counted where it occurs
+        if (name == "equal_keys") begin
+            $display("COVER dr20_equal_key %0d", equal_keys);
+            if (equal_keys == 0 || equal_keys_dropped == 0)
+                fail($sformatf("case equal_keys: %0d equal keys, %0d of them dropped at the end of a full beam",
+                               equal_keys, equal_keys_dropped));
+        end
+        if (name == "reset_insert") begin
+            $display("COVER dr19_reset_s5 %0d", resets_in_compare);
+            $display("COVER dr19_reset_s6 %0d", resets_in_insert);
+            if (resets_in_compare == 0 || resets_in_insert == 0)
+                fail("case reset_insert: no core reset met a score in S5 or in S6");
+        end
+        if (name == "retire_discard") begin
+            $display("COVER dr18_retire_discard %0d", retire_discard_cycles);
+            if (retire_discard_cycles == 0 || hops_ending_double == 0 || hops_ended != 3)
+                fail($sformatf("case retire_discard: %0d cycles with both retires, %0d hops ended on both, %0d hops",
+                               retire_discard_cycles, hops_ending_double, hops_ended));
+        end
     endtask
 
     initial begin
