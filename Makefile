@@ -8,7 +8,7 @@ CONFIG       := signoff/isiro_vse.toml
 FLOW         := $(MAKE) --no-print-directory -f flow/flow.mk
 RESULTS      := build/flow/results/asap7/isiro_vse/base
 
-.PHONY: all test model-test cases check-cases function reset-x overlap flow-place early checks \
+.PHONY: all test model-test cases check-cases function reset-x overlap formal flow-place early checks \
         synth place route final signoff views clean
 
 all: test
@@ -17,7 +17,7 @@ all: test
 # Tests run on every landing
 # ----------------------------------------------------------------------------
 
-test: model-test check-cases function reset-x overlap flow-place early checks
+test: model-test check-cases function reset-x overlap formal flow-place early checks
 
 model-test:
 	python3 -m unittest discover -s model -v
@@ -41,6 +41,10 @@ reset-x:
 # Forbidden insertion overlaps, each reported by its own beam assertion
 overlap:
 	scripts/run_check.sh overlap scripts/check_overlap.sh
+
+# Proofs that the four surviving mutants change no port behaviour
+formal:
+	FORMAL_JOBS=4 scripts/prove_mutants.sh
 
 flow-place:
 	$(FLOW) place

@@ -1,0 +1,12 @@
+// ============================================================================
+// kit_cells.v: kit cells of the RTL, as black boxes
+// ============================================================================
+
+(* blackbox *)
+module ICGx1_ASAP7_75t_R (
+    output GCLK,
+    input  CLK,
+    input  ENA,
+    input  SE
+);
+endmodule
