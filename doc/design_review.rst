@@ -168,23 +168,29 @@ the top-level testbench in design.json.
        that takes one a cycle would never reach the issued count.
      - medium
      - The hop unit counts both in one cycle (section 7).
-     - top-level bench runs on case errors (discards); that a discard falls in
-       an S6 cycle is not shown to occur in them
+     - score pipeline bench run case=retire_discard: a hop unit whose vectors
+       retire by score and by discard, three times in one cycle and once as the
+       last retire of a hop, which must end two cycles later (COVER
+       dr18_retire_discard 3)
    * - DR-19
      - A core reset with a score in S5 could leave an insert flag set, and S6
        would then write and retire a vector of the aborted query.
      - medium
      - The insert flags are cleared by a core reset (section 7).
-     - top-level bench runs test=core_reset at random points; that a reset
-       falls on S5 or S6 is not shown to occur in them
+     - score pipeline bench run case=reset_insert: a four-cycle core reset
+       beginning in S5 and one beginning in S6, with no compare or retire after
+       the reset edge and an empty beam read back (COVER dr19_reset_s5 1,
+       dr19_reset_s6 1)
    * - DR-20
      - The outcome of a new key equal to a stored one (the same ID twice) was
        not stated.
      - remark
      - It ranks below the stored one, and cannot occur within a search,
        because the visited bitmap lets each ID be scored once (section 7).
-     - not driven: the score pipeline cases send equal scores with different
-       IDs only
+     - score pipeline bench run case=equal_keys: the same key twice at the
+       tightest spacing, and at the end, middle and top of a full beam whose
+       entries are all expanded, where the copy at the end must fall off (COVER
+       dr20_equal_key 6)
    * - DR-21
      - The ID copies, the flags of a new entry and the period budget were
        unclear, and the period paragraph counted skew and uncertainty twice.

@@ -52,16 +52,18 @@ Run Plusargs (abridged)                              Covers
 12  case=saturation,high_ids,collisions interleave   interleaved returns on the corner cases
 === ================================================ =====================================================
 
-Two extra benches complete the set. tb/ring_chain_tb.sv chains eight ring nodes
-and writes and reads each engine while checking that the other seven are
+Two extra benches complete the set. tb/ring_chain_tb.sv chains eight ring
+nodes and writes and reads each engine while checking that the other seven are
 unchanged. tb/score_pipeline_tb.sv drives the multiply array and beam unit
-together at BEAM_WIDTH 24, checks each score against the arithmetic of the
-interface specification, keeps a reference beam and checks every insertion,
-and prints FIGURE score_latency (7). It expects the retire and the insertion
-exactly one cycle after a score leaves S4. Two of its runs are random, and
-eight are directed at the two-stage insertion of specification section 7,
-each placing its events at the tightest spacing that the rules allow and
-failing if it did not reach that spacing.
+together at BEAM_WIDTH 24, with a hop unit beside them. It checks each score
+against the arithmetic of the interface specification, keeps a reference beam
+and checks every insertion, and prints FIGURE score_latency (7). It expects the
+retire and the insertion exactly one cycle after a score leaves S4. Two of its
+runs are random, and eight are directed at the two-stage insertion of
+specification section 7, each placing its events at the tightest spacing that
+the rules allow and failing if it did not reach that spacing. Three more runs
+drive the design review cases DR-18 to DR-20. Each prints a COVER line with the
+number of times its case occurred and fails when that number is zero.
 
 ========================= =====================================================================
 Case                      What it drives
@@ -80,14 +82,50 @@ clear                     beam_clear in the first cycle after a retire and in th
 expand                    an expansion request in the first cycle after a retire
 results                   result_start in the first cycle after a retire, with the last beat
                           held so the next compare lands in the result_done cycle
+equal_keys                a key equal to a stored one (the same ID twice) right behind its
+                          twin, then at the end, in the middle and at the top of a full beam
+                          whose entries are all expanded (DR-20, COVER dr20_equal_key 6)
+reset_insert              a four-cycle core reset whose first cycle is a score's S5, and one
+                          whose first cycle is its S6, with the next vector in the array
+                          (DR-19, COVER dr19_reset_s5 1 and dr19_reset_s6 1)
+retire_discard            the hop unit drives the beam for two searches, with retires by
+                          score and by discard in one cycle three times, once as the last
+                          retire of a hop (DR-18, COVER dr18_retire_discard 3)
 ========================= =====================================================================
 
 Every directed case ends by reading the whole beam back through the result
-stream and an expansion of every entry. A further case, overlap, drives each
-forbidden overlap (a clear, an expansion or a result stream with a score in S5
-or S6, two scores one cycle apart, copies that disagree) and always fails. It
-is run by hand, not in the committed runs, to show the beam unit's eight
-assertions firing: all eight fired in its run at the RTL of this change.
+stream and an expansion of every entry. The three design review runs check
+their outcome as well. In retire_discard the retires of each hop must equal its
+requests and the hop must end two cycles after its last retire. In
+reset_insert no compare or retire may follow the reset edge and the beam must
+read back empty. In equal_keys the equal key must rank below its twin and
+drop off a full beam. Each cover check was seen to fail on a copy of the RTL
+that breaks its rule: a hop counter that counts one retire a cycle, an insert
+flag without its reset, and an equal key ranked above its twin.
+
+A further case, overlap, drives each forbidden overlap and always fails. The
+overlaps are a clear, an expansion or a result stream with a score in S5 or
+S6, scores one, two and three cycles apart, and copies that disagree. It also
+drives two scores four cycles apart, which is allowed. scripts/check_overlap.sh
+builds the bench with Verilator as sign-off does and runs this case. It passes
+only when each overlap is reported by exactly the assertions listed for it and
+no assertion fires on the allowed spacing. It runs in make test, and its
+output at commit ab1b21c was:
+
+::
+
+    overlap scores_1        insert_one_at_a_time               ok
+    overlap scores_2        insert_one_at_a_time               ok
+    overlap scores_3        insert_one_at_a_time               ok
+    overlap scores_4        -                                  ok
+    overlap copies          copies_agree,insert_copies_agree   ok
+    OVERLAP PASS
+
+The assertion insert_one_at_a_time checks the specification's four-cycle
+spacing with ``$past``. Icarus has no ``$past``, so the four-state reset run
+(Icarus) checks the one-cycle spacing only. Synthesis ignores the assertions,
+and the synthesized netlist of this RTL is byte-identical to that of the
+frozen RTL.
 
 3 Mutants and coverage
 ======================
@@ -97,23 +135,75 @@ of run 12 (RTL of commit 301c903) caught 93.3% of the mutants over all modules
 (28 of 30) and 90.0% of those in control logic (18 of 20), with 99.2% of lines
 and 98.5% of branches covered.
 
-Four survivors change no port behaviour in any reachable state, and no test can
-catch them. They are listed below with the reason.
+Four survivors change no port behaviour in any reachable state, so no test can
+catch them. The table below gives each one and the reason.
 
 ======================================= ==================================================================
 Survivor                                Reason it cannot be seen at the ports
 ======================================= ==================================================================
-multiply_array copy_valid loses its     It loads accumulate_done, which is reset at the first reset edge,
-reset                                   so it is 0 from the second edge on. The reset lasts at least four
-                                        cycles, and every reader gives the reset priority.
+multiply_array copy_valid loses its     It loads accumulate_done, which the first reset edge clears, and
+reset                                   every reader gives the reset priority. At power-up the rst_n
+                                        synchronizer can raise core_rst for one cycle before the reset
+                                        proper. The value then reaches insert_copy of the beam unit, which
+                                        the reset proper clears.
 ring_node cfg_vector_base loses its     It reaches axi_araddr only in a search, and a search starts only
 core reset                              after snapshot_done, whose setting edge also loads the register.
-beam_unit result_done loses its reset   It can be 1 only in the cycle after the first reset edge, and its
-                                        readers give the reset priority.
+beam_unit result_done loses its reset   It can be 1 only after a reset edge, and its readers give the reset
+                                        priority. After the power-up pulse of core_rst it reaches
+                                        stream_active and status_query_count of the hop unit, which the
+                                        reset proper clears.
 vector_buffer read_beat resets to 2     While no read is active it reaches only the SRAM address with the
                                         read enable low and beat_index without beat_valid, and the first
                                         read loads it with 0.
 ======================================= ==================================================================
+
+Each reason is proved by scripts/prove_mutants.sh (``make formal``, part of
+``make test``). The script builds every survivor from the RTL by the exact
+edit in formal/mutants.toml, which must match once. It then proves with
+SymbiYosys that a miter of the design and the mutant never shows a difference
+at the ports. The miter is the whole block, so no argument about the other
+units is needed. Both copies start from one arbitrary power-up state with
+rst_n and ring_rst_n low, and share every input. Later resets are free, but
+each is held low for at least four edges of its own clock, as section 2.1 of
+the interface specification requires. The two clocks tick independently, and a
+clock gate is modelled as the enable that its latch passes at the edge. All 13
+output ports are compared in every cycle, and scan_en is free.
+
+The SRAM macros are black boxes. Their read data is a free value shared by both
+copies, and the miter checks instead that both copies drive each macro's
+enables identically at every edge, and its addresses and write data
+identically whenever it is enabled. Equal contents and equal accesses give
+equal read data, so this covers the models in sim/macros and keeps 73,728
+storage bits per copy out of the proof.
+
+For each survivor, formal/mutants.toml names the registers that may differ and
+the values under which they may, which is the reason given above. The proof
+checks that claim in every cycle along with the ports. Outside the condition
+the mutant's readers are given the design's value, which changes nothing while
+the claim holds and lets signal correspondence merge the rest of the two
+copies. Signal correspondence is followed by PDR, so each proof is unbounded.
+The results at two threads are listed below.
+
+========================== ============================================================= ======
+Mutant                     Registers that may differ, and while                          Result
+========================== ============================================================= ======
+copy_valid_reset_lost      g_score[0].copy_valid while core_rst is high now or at the    PROVED
+                           next edge, insert_copy[0] while core_rst is high
+cfg_vector_base_reset_lost cfg_vector_base while snapshot_done is 0, the hop unit is     PROVED
+                           idle and select_valid is 0
+result_done_reset_lost     result_done while core_rst is high now or at the next edge,   PROVED
+                           stream_active and status_query_count while core_rst is high
+read_beat_reset_2          read_beat while read_active is 0, beat_index while            PROVED
+                           beat_valid is 0
+========================== ============================================================= ======
+
+The four proofs took 92 to 198 s each and 5 minutes together. The script was
+seen to fail on a caught mutant, the hop-count compare of ring_node
+forward_byte stuck at 1 (formal/observable.toml), for which it returned a
+counterexample with a hop byte forwarded differently in the second cycle. The
+proofs cover the RTL with zero-delay semantics and without the RTL
+assertions. They model no synchronizer metastability and were not run on the
+netlists.
 
 4 Own checks
 ============
@@ -135,7 +225,9 @@ check_slvt.tcl             a copy of a placed database with 15,000 cells swapped
 check_stage_balance.tcl    the placed databases of runs 02 and 03 (290 and 235 ps of
                            spread), which are real misses
 check_floorplan.py         a placement with a 1 um macro halo, which left 3,424 cells
-                           inside the keep-outs
+                           inside the keep-outs, and a copy of a placed database with
+                           one spare-cell cluster deleted (119 free points beyond 15 um
+                           of an inverter, among ten failures)
 check_supply.tcl           the placed database of run 02, whose placement buffers had no
                            supply connection (6,690 pins)
 check_reset_x.sh           a copy of the RTL without the reset of result_valid, and the
@@ -144,6 +236,11 @@ check_scan_shift.sh        copies of a placed database with one chain link cut, 
                            one clock gate's test enable tied low
 check-ir-sources (make)    a copy of signoff/isiro_vse.sources.toml with one feed point
                            moved by 40 nm
+check_overlap.sh           a copy of the RTL without result_one_stream, the RTL whose
+                           insert_one_at_a_time rejected only scores one cycle apart, and
+                           a copy that also rejected scores four cycles apart
+prove_mutants.sh           a caught mutant (formal/observable.toml), which gave FAILED
+                           with a counterexample
 report_risks.tcl           a database name that does not exist, a copy with the weight
                            register pattern changed to one that matches nothing, a
                            corrupt SPEF, and the unrouted database of the clock tree
@@ -170,19 +267,22 @@ closed.
   its wrap at 2^16.
 - The mutant on snapshot_done is caught only with the ring clock slowed to
   10 MHz, which the block supports but the specification does not name.
-- The beam unit's assertion insert_one_at_a_time rejects only scores one
-  cycle apart, while the specification's minimum is four. The score pipeline
-  bench checks the four. A result_start in the S6 cycle is flagged by no
-  assertion, because result_busy is still low then. It is harmless, as the
-  first beat loads after the write.
+- A result_start in the S6 cycle is flagged by no assertion, because
+  result_busy is still low then. It is harmless, as the first beat loads after
+  the write.
 - The directed cases clear and expand run with the next vector already in
   the array, which is tighter than the engine as a whole can produce, and
   key_parts reuses one ID with different scores, which the visited bitmap
   prevents in a search. Entries below rank 16 are seen by ID only, through
   the expansion order. The bench relies on the beam unit's handshake timing
   (expand_done two cycles after the request), which section 7 now gives.
-- A score retire and an error discard in one cycle (DR-18), and a core reset
-  with a score in S5 or S6 (DR-19), are not shown to occur in any run.
+- DR-18 and DR-19 are shown in the score pipeline bench, where the bench
+  drives the discards instead of the vector buffer. The top-level bench cannot
+  see S5 or S6 at the ports, so no top-level run is shown to reach either
+  case.
+- An equal key placed above its twin instead of below can be told apart only
+  at the end of a full beam, where it would drop the expanded copy. Elsewhere
+  the two placements read back alike.
 - The four-state reset simulation (scripts/check_reset_x.sh) runs on the RTL,
   where Icarus takes the else branch of an if whose condition is unknown and
   so can hide unknowns that a gate-level run would show. It covers one
