@@ -33,6 +33,23 @@ set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 # sign-off driver instead, as measured at each corner by views_slews.tcl.
 
 # ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+# The sign-off derates. write_timing_model leaves them out, so make views
+# times the ports flat under them and writes the result into the views.
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM macros have a typical view only, so their delays take twice the
+# derate and their setup checks grow by 10% too.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_256x32 */fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_256x32 */fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells {*/fakeram7_256x32 */fakeram_256x64 */fakeregfile_128x64}]
+
+# ----------------------------------------------------------------------------
 # Asynchronous resets
 # ----------------------------------------------------------------------------
 

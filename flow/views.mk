@@ -28,8 +28,12 @@ VIEWS_GDS             = $(VIEWS_SOURCE)/6_final.gds
 CORNERS = SS FF
 MODES   = func shift
 
-VIEW_FILES = isiro_vse.gds isiro_vse.lef isiro_vse.v isiro_vse_pg.v \
-             $(foreach corner,$(CORNERS),isiro_vse_$(corner).lib isiro_vse_$(corner).spef) \
+# Each corner has a Liberty view for late (max) and one for early (min)
+# analysis, which the chip reads as a pair.
+LIBERTY_FILES = $(foreach corner,$(CORNERS),isiro_vse_$(corner)_max.lib isiro_vse_$(corner)_min.lib)
+
+VIEW_FILES = isiro_vse.gds isiro_vse.lef isiro_vse.v isiro_vse_pg.v $(LIBERTY_FILES) \
+             $(foreach corner,$(CORNERS),isiro_vse_$(corner).spef) \
              $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),isiro_vse_$(mode)_$(corner).sdc))
 
 # ----------------------------------------------------------------------------
@@ -76,16 +80,25 @@ views-spef: views-inputs
 	$(foreach corner,$(CORNERS),rm -f $(VIEWS_DIR)/isiro_vse_$(corner).spef;)
 	$(foreach corner,$(CORNERS),cp $(VIEWS_SPEF) $(VIEWS_DIR)/isiro_vse_$(corner).spef;)
 
-# One session for each corner, after one that measures the input slews
+# For each corner: the input slews, the writer's model, and flat port
+# timing with and without the sign-off derates, each in a session of its
+# own. The derated checks and the earliest and latest clock-to-output are
+# then written into the two views.
 VIEWS_SDC = $(PROJECT_ROOT)/constraints/isiro_vse_views.sdc
 
 views-liberty: $(foreach corner,$(CORNERS),views-liberty-$(corner))
 views-liberty-%: views-inputs
-	rm -f $(VIEWS_DIR)/isiro_vse_$*.lib $(VIEWS_WORK)/slews_$*.sdc
+	rm -f $(VIEWS_DIR)/isiro_vse_$*_max.lib $(VIEWS_DIR)/isiro_vse_$*_min.lib \
+	  $(VIEWS_WORK)/slews_$*.sdc $(VIEWS_WORK)/written_$*.lib $(VIEWS_WORK)/ports_$*.tsv
 	VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_SDC) VIEWS_OUT=$(VIEWS_WORK)/slews_$*.sdc \
 	  $(call session,views_slews.tcl,slews_$*)
 	VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_SDC) VIEWS_SLEWS=$(VIEWS_WORK)/slews_$*.sdc \
-	  VIEWS_OUT=$(VIEWS_DIR)/isiro_vse_$*.lib $(call session,views_liberty.tcl,liberty_$*)
+	  VIEWS_OUT=$(VIEWS_WORK)/written_$*.lib $(call session,views_liberty.tcl,liberty_$*)
+	VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_SDC) VIEWS_SLEWS=$(VIEWS_WORK)/slews_$*.sdc \
+	  VIEWS_OUT=$(VIEWS_WORK)/ports_$*.tsv $(call session,views_ports.tcl,ports_$*)
+	python3 $(FLOW_DIR)views_corrections.py --corner $* --sdc $(VIEWS_SDC) \
+	  --written $(VIEWS_WORK)/written_$*.lib --ports $(VIEWS_WORK)/ports_$*.tsv \
+	  --max $(VIEWS_DIR)/isiro_vse_$*_max.lib --min $(VIEWS_DIR)/isiro_vse_$*_min.lib
 
 # One session for each mode and corner, as sign-off reads them
 views-sdc: $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),views-sdc-$(mode)-$(corner)))
@@ -100,20 +113,22 @@ views-sdc-%: views-inputs
 # ----------------------------------------------------------------------------
 
 # The LEF and Liberty views in views/ are committed, and sign-off holds them
-# equal to the ones that make views has just built.
+# equal to the ones that make views has just built. Liberty files of an
+# earlier set are removed first, so views/ holds exactly the current set.
 .PHONY: views-update
 views-update: views
 	mkdir -p $(COMMITTED_VIEWS)
-	cp $(VIEWS_DIR)/isiro_vse.lef $(foreach corner,$(CORNERS),$(VIEWS_DIR)/isiro_vse_$(corner).lib) \
-	  $(COMMITTED_VIEWS)/
+	rm -f $(COMMITTED_VIEWS)/*.lib
+	cp $(VIEWS_DIR)/isiro_vse.lef $(addprefix $(VIEWS_DIR)/,$(LIBERTY_FILES)) $(COMMITTED_VIEWS)/
 
 # ----------------------------------------------------------------------------
 # Read-back of the views
 # ----------------------------------------------------------------------------
 
 # Port timing by the LEF and Liberty views in a wrapper top, against flat
-# timing of the final database with its parasitics, at each corner. It is an
-# analysis for the integration notes and no test.
+# timing of the final database with its parasitics, at each corner. It fails
+# when a port is timed one way only, or when the views are optimistic at a
+# port by more than the lumped pin load explains.
 READBACK_DIR = $(VIEWS_DIR)/readback
 
 .PHONY: views-readback
@@ -121,7 +136,7 @@ views-readback: $(foreach corner,$(CORNERS),views-readback-$(corner))
 	set -o pipefail; python3 $(FLOW_DIR)views_readback.py $(READBACK_DIR)/*.tsv | tee $(READBACK_DIR)/readback.txt
 
 views-readback-%:
-	@for file in $(VIEWS_DIR)/isiro_vse.lef $(VIEWS_DIR)/isiro_vse_$*.lib; do \
+	@for file in $(VIEWS_DIR)/isiro_vse.lef $(VIEWS_DIR)/isiro_vse_$*_max.lib $(VIEWS_DIR)/isiro_vse_$*_min.lib; do \
 	  if [ ! -s $$file ]; then echo "views-readback: $$file is missing or empty, run make views first"; exit 1; fi; \
 	done
 	mkdir -p $(READBACK_DIR) $(VIEWS_LOGS)
@@ -130,4 +145,5 @@ views-readback-%:
 	  $(call session,views_readback.tcl,readback_flat_$*)
 	READBACK_ROLE=macro VIEWS_CORNER=$* READBACK_OUT=$(READBACK_DIR)/macro_$*.tsv \
 	  READBACK_WORK=$(READBACK_DIR) READBACK_LEF=$(VIEWS_DIR)/isiro_vse.lef \
-	  READBACK_LIBERTY=$(VIEWS_DIR)/isiro_vse_$*.lib $(call session,views_readback.tcl,readback_macro_$*)
+	  READBACK_LIBERTY_MAX=$(VIEWS_DIR)/isiro_vse_$*_max.lib READBACK_LIBERTY_MIN=$(VIEWS_DIR)/isiro_vse_$*_min.lib \
+	  $(call session,views_readback.tcl,readback_macro_$*)

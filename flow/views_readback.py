@@ -11,6 +11,11 @@ GROUPS = ["axi_in", "axi_out", "stream_in", "stream_out", "pass_in", "pass_out",
           "scan_in", "scan_out", "ring_in", "ring_out"]
 RESET_BOUNDS = {"rst_n": 937.5, "ring_rst_n": 4000.0}
 
+# With the sign-off derates no port may be optimistic by more than this, in
+# ps. The chip's timing lumps each pin's wire into its capacitance, which
+# alone gives a few ps either way, and about 6 ps on the longest input wire.
+OPTIMISM_LIMIT_PS = 7.0
+
 
 def read_rows(paths):
     rows = {}
@@ -40,6 +45,7 @@ def main():
     if not corners:
         sys.exit("views_readback: no port timing read")
     failures = []
+    optimistic = []
 
     # Ports that one side times and the other does not
     for (role, corner, derate, side, port), row in rows.items():
@@ -53,6 +59,7 @@ def main():
 
     for derate in ("signoff", "none"):
         title = "with the sign-off derates" if derate == "signoff" else "without derates"
+        extremes = []
         print(f"Slack by the views less flat slack, {title}, in ps (positive: the views are optimistic)")
         print()
         header = ["Group", "Ports"]
@@ -74,7 +81,11 @@ def main():
                         if view is None:
                             continue
                         ports.add(port)
-                        differences.append(slack_difference(view, row))
+                        difference = slack_difference(view, row)
+                        differences.append(difference)
+                        extremes.append((difference, port, corner, "setup" if side == "max" else "hold"))
+                        if derate == "signoff" and difference > OPTIMISM_LIMIT_PS:
+                            optimistic.append(extremes[-1])
                     if differences:
                         cells.append(f"{signed(min(differences))} to {signed(max(differences))}")
                     else:
@@ -82,6 +93,17 @@ def main():
             cells.insert(1, str(len(ports)))
             print("\t".join(cells))
         print()
+        if not extremes:
+            failures.append(f"no port timed both ways {title}")
+            continue
+        for label, (difference, port, corner, check) in (("Most optimistic", max(extremes)),
+                                                         ("Most pessimistic", min(extremes))):
+            print(f"{label}: {signed(difference)} ps, {port} ({corner} {check})")
+        print()
+    if optimistic:
+        difference, port, corner, check = max(optimistic)
+        failures.append(f"{len(optimistic)} port checks are optimistic by more than {OPTIMISM_LIMIT_PS} ps "
+                        f"with the sign-off derates, up to {difference:.1f} ps at {port} ({corner} {check})")
 
     print("Mean clock arrival at the registers, flat, in ps")
     for corner in corners:

@@ -5,6 +5,8 @@
 # The same constraints are timed on the final database with its parasitics
 # (READBACK_ROLE flat), or on the LEF and Liberty views as one macro in a
 # wrapper top whose ports connect straight to its pins (READBACK_ROLE macro).
+# The macro takes the corner's max view for late and its min view for early
+# analysis, as a chip's timing reads them.
 
 proc cannot_run {message} {
   puts stderr "cannot run: $message"
@@ -27,7 +29,7 @@ set library_dir [file join $::env(FLOW_HOME) platforms asap7 lib NLDM]
 if {$role eq "flat"} {
   source [file join [file dirname [info script]] views_session.tcl]
 } elseif {$role eq "macro"} {
-  foreach name {READBACK_LEF READBACK_LIBERTY READBACK_WORK} {
+  foreach name {READBACK_LEF READBACK_LIBERTY_MAX READBACK_LIBERTY_MIN READBACK_WORK} {
     if {![info exists ::env($name)] || ![file exists $::env($name)]} {
       cannot_run "$name names no file"
     }
@@ -40,7 +42,8 @@ if {$role eq "flat"} {
 
   # The input driver of the constraints is the only cell outside the macro.
   read_liberty [lindex [lsort [glob [file join $library_dir "asap7sc7p5t_INVBUF_LVT_${corner}_nldm_2*.lib*"]]] 0]
-  read_liberty $::env(READBACK_LIBERTY)
+  read_liberty -max $::env(READBACK_LIBERTY_MAX)
+  read_liberty -min $::env(READBACK_LIBERTY_MIN)
 
   # Wrapper top with the macro's ports, each bus declared from its highest bit
   set master [[ord::get_db] findMaster isiro_vse]

@@ -160,15 +160,23 @@ reason = "bit 1 alone marks SLVERR and DECERR, and EXOKAY cannot answer a read w
 # Committed views
 # ----------------------------------------------------------------------------
 # make views writes the hand-off views into build/views, and
-# make -f flow/views.mk views-update copies these three into views/.
+# make -f flow/views.mk views-update copies these five into views/.
 [[rebuilt]]
 committed = "views/isiro_vse.lef"
 built     = "build/views/isiro_vse.lef"
 
 [[rebuilt]]
-committed = "views/isiro_vse_SS.lib"
-built     = "build/views/isiro_vse_SS.lib"
+committed = "views/isiro_vse_SS_max.lib"
+built     = "build/views/isiro_vse_SS_max.lib"
 
 [[rebuilt]]
-committed = "views/isiro_vse_FF.lib"
-built     = "build/views/isiro_vse_FF.lib"
+committed = "views/isiro_vse_SS_min.lib"
+built     = "build/views/isiro_vse_SS_min.lib"
+
+[[rebuilt]]
+committed = "views/isiro_vse_FF_max.lib"
+built     = "build/views/isiro_vse_FF_max.lib"
+
+[[rebuilt]]
+committed = "views/isiro_vse_FF_min.lib"
+built     = "build/views/isiro_vse_FF_min.lib"
