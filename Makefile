@@ -44,7 +44,7 @@ overlap:
 
 # Proofs that the four surviving mutants change no port behaviour
 formal:
-	FORMAL_JOBS=4 scripts/prove_mutants.sh
+	FORMAL_JOBS=4 scripts/run_check.sh formal scripts/prove_mutants.sh
 
 flow-place:
 	$(FLOW) place
@@ -72,12 +72,13 @@ final:
 	$(FLOW) final
 
 # The whole sign-off, then every own check on the placed and final databases.
-# The views are written first, since sign-off holds the committed LEF and
-# Liberty equal to the rebuilt ones. A failed sign-off still runs the checks,
-# and fails the target at the end.
+# The views are written and read back first, since sign-off holds the
+# committed LEF and Liberty equal to the rebuilt ones. A failed sign-off
+# still runs the checks, and fails the target at the end.
 signoff: final
 	status=0; \
 	$(MAKE) --no-print-directory -f flow/views.mk views || status=1; \
+	$(MAKE) --no-print-directory -f flow/views.mk views-readback || status=1; \
 	signoff run $(CONFIG) || status=1; \
 	$(FLOW) -k checks checks-final || status=1; \
 	exit $$status

@@ -44,28 +44,60 @@ final:
 	$(ORFS) finish
 	$(MAKE) --no-print-directory -f $(FLOW_DIR)flow.mk eco
 
-# Slew, capacitance and fanout repair on the final database, in a flow
-# variant of its own. When no pin is over its target the stock files are
-# copied unchanged, so the final files are in ECO_RESULTS either way.
+# Timing and limit repair on the routed database, in a flow variant of its
+# own. Each round is one session on the last round's database and
+# parasitics, and another follows only while a hold endpoint at FF is under
+# ECO_HOLD_TARGET. When nothing is over a target the stock files are copied
+# unchanged, so the final files are in ECO_RESULTS either way.
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/isiro_vse/eco
 ECO_REPORTS = $(FLOW_WORK)/reports/asap7/isiro_vse/eco
 ECO_LOGS    = $(FLOW_WORK)/logs/asap7/isiro_vse/eco
+
+# The specification's section 11 aims at 6 ps of hold at FF for the chip's
+# flat timing. Repair aims 3 ps higher, for the wires of the new buffers.
+ECO_HOLD_TARGET  ?= 6
+ECO_HOLD_MARGIN  ?= 9
+ECO_SETUP_TARGET ?= 0
+ECO_ROUNDS       ?= 3
+export ECO_HOLD_TARGET ECO_HOLD_MARGIN ECO_SETUP_TARGET
+
 .PHONY: eco
 eco:
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
-	mkdir -p $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_input.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_input.sdc
 	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/5_eco_input.spef
-	$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(FLOW_DIR)eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	round=1; \
+	while :; do \
+	  ECO_ROUND=$$round $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(FLOW_DIR)eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round run || exit 1; \
+	  log=$(ECO_LOGS)/5_4_eco_$$round.log; \
+	  if grep -q "^ECO: nothing to repair" $$log; then break; fi; \
+	  test -s $(ECO_RESULTS)/6_1_fill.odb || exit 1; \
+	  if grep -q "^ECO: round $$round done" $$log; then break; fi; \
+	  grep -q "^ECO: hold still under target" $$log || exit 1; \
+	  if [ $$round -ge $(ECO_ROUNDS) ]; then echo "ECO: hold under target after $$round rounds"; exit 1; fi; \
+	  mv $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/5_eco_input.odb; \
+	  mv $(ECO_RESULTS)/5_eco_check.spef $(ECO_RESULTS)/5_eco_input.spef; \
+	  round=$$((round + 1)); \
+	done
 	if [ -e $(ECO_RESULTS)/6_1_fill.odb ]; then \
 	  cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
 	  $(ORFS) FLOW_VARIANT=eco do-6_report do-gds; \
 	else \
-	  grep -q "^ECO: nothing to repair" $(ECO_LOGS)/5_4_eco.log && \
 	  for suffix in odb def v sdc spef gds; do cp $(RESULTS)/6_final.$$suffix $(ECO_RESULTS)/ || exit 1; done; \
 	fi
 	for suffix in odb def v sdc spef gds; do test -s $(ECO_RESULTS)/6_final.$$suffix || exit 1; done
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)flow.mk eco-report
+
+# Wires of the ECO's database against the stock final database, net by net
+.PHONY: eco-report
+eco-report:
+	mkdir -p $(ECO_REPORTS)
+	: > $(ECO_REPORTS)/changed_nets.txt
+	for file in $(wildcard $(ECO_RESULTS)/5_eco_changed_*.txt); do cat $$file >> $(ECO_REPORTS)/changed_nets.txt; done
+	python3 $(PROJECT_ROOT)/scripts/compare_wires.py $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def \
+	  --changed $(ECO_REPORTS)/changed_nets.txt | tee $(ECO_REPORTS)/wires.txt
 
 # Rerun one stage and let the later ones follow from it, for example
 # make -f flow/flow.mk redo-floorplan place
@@ -120,8 +152,18 @@ FINAL_DB   ?= $(ECO_RESULTS)/6_final.odb
 FINAL_SPEF ?= $(ECO_RESULTS)/6_final.spef
 FUNC_SDC   ?= $(PROJECT_ROOT)/constraints/isiro_vse_func.sdc
 
-.PHONY: checks-final check-fanout-final check-slvt-final check-stage-balance-final check-scan-shift-final check-ir-sources
-checks-final: check-fanout-final check-slvt-final check-stage-balance-final check-scan-shift-final check-ir-sources
+.PHONY: checks-final check-fanout-final check-slvt-final check-stage-balance-final check-scan-shift-final check-ir-sources check-floorplan-final check-scan-capture-final
+checks-final: check-fanout-final check-slvt-final check-stage-balance-final check-scan-shift-final check-ir-sources check-floorplan-final check-scan-capture-final
+
+# Load, capture and unload of every chain against the RTL, in the placed
+# database's chain order
+check-scan-capture-final:
+	DESIGN_FILE=$(FINAL_DB) SCAN_CAPTURE_ORDER=$(PLACED_DB) SCAN_CAPTURE_WORK=$(FLOW_WORK)/scan_capture_final \
+	  $(CHECK) scan_capture_final $(PROJECT_ROOT)/scripts/check_scan_capture.sh
+
+# The spare cells must come through repair, fill and the ECO stage unchanged.
+check-floorplan-final:
+	DESIGN_FILE=$(FINAL_DB) $(CHECK) floorplan_final $(OPENROAD_CHECK) -python $(PROJECT_ROOT)/scripts/check_floorplan.py
 
 check-fanout-final:
 	DESIGN_FILE=$(FINAL_DB) $(CHECK) fanout_final $(OPENROAD_CHECK) $(PROJECT_ROOT)/scripts/check_fanout.tcl
