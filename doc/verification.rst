@@ -241,15 +241,34 @@ check_overlap.sh           a copy of the RTL without result_one_stream, the RTL 
                            a copy that also rejected scores four cycles apart
 prove_mutants.sh           a caught mutant (formal/observable.toml), which gave FAILED
                            with a counterexample
+check_scan_capture.sh      a copy of the final database with two neighbouring flops of
+                           chain 5 swapped by their scan inputs, which the shift
+                           simulation passes, and a copy with one chain flop renamed
 report_risks.tcl           a database name that does not exist, a copy with the weight
                            register pattern changed to one that matches nothing, a
                            corrupt SPEF, and the unrouted database of the clock tree
                            stage (each exit 2, "cannot run")
 ========================== ================================================================
 
-The fanout, SLVT share, stage balance and scan shift scripts also run on the
-final database (`make -f flow/flow.mk checks-final`), the stage balance there
-on the extracted SPEF with the functional SDC. report_risks.tcl is a report
+The fanout, SLVT share, stage balance, floorplan and scan shift scripts also
+run on the final database (`make -f flow/flow.mk checks-final`), the stage
+balance there on the extracted SPEF with the functional SDC, and the floorplan
+check there counts the spare cells again after repair, fill and the ECO stage.
+
+The scan capture simulation (scripts/check_scan_capture.sh, in checks-final)
+loads random states into all 17 chains of the final netlist and applies one
+capture edge on each clock with scan_en low and random inputs, with both
+resets high. It then unloads the chains and compares every bit with the RTL,
+which starts from the same state and SRAM contents and sees the same inputs
+and edges. Chain positions are mapped to RTL register bits by the flops'
+instance names. The re-encoded hop state machine, merged memory rows, and
+registers that synthesis merged or tied are accounted for, and a scan flop
+that cannot be mapped fails the check. Loads and unloads follow the chain
+order of the placed database, so a chain reordered after stitching fails. The
+check also compares the outputs and the SRAM contents after capture. On run
+12's final database it compared 79,144 chain bits, 3,360 port bits and
+593,152 SRAM bits over 8 states with no mismatch, and the captures changed
+28,953 bits. report_risks.tcl is a report
 for the specification's section 12, not a check with a limit.
 
 5 Known gaps
@@ -287,7 +306,10 @@ closed.
   where Icarus takes the else branch of an if whose condition is unknown and
   so can hide unknowns that a gate-level run would show. It covers one
   power-up with both resets overlapping and one query.
-- The scan shift simulation (scripts/check_scan_shift.sh) runs zero-delay and
-  two-state on the placed and the final netlist and takes each chain's length
-  from the database, so a chain stitched consistently in the wrong order still
-  passes. Capture mode is not simulated, and no ATPG has been run.
+- The scan simulations are zero-delay and two-state. Capture is checked on 8
+  random states with inputs that are random but not protocol-legal beyond the
+  resets, and 70 RTL bits that no scan flop holds are left free. A chain order
+  that is wrong at stitching itself is not detected, because the placed
+  database is the only reference.
+- No ATPG tool is installed, so no scan pattern set and no fault coverage
+  exist.
