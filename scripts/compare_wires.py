@@ -44,6 +44,12 @@ def wiring(entry):
     return entry[position:] if position >= 0 else ""
 
 
+def points(entry):
+    # The same path with TAPER marks a wire of a non-default rule net drawn at
+    # the default rule, whose widths are equal in this kit.
+    return wiring(entry).replace(" TAPER", "")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("before")
@@ -66,18 +72,20 @@ def main():
         common = sorted(set(before) & set(after))
         same = [name for name in common if wiring(before[name]) == wiring(after[name])]
         rewired = [name for name in common if wiring(before[name]) != wiring(after[name])]
-        untouched_rewired = [name for name in rewired if name not in changed]
+        retagged = [name for name in rewired if points(before[name]) == points(after[name])]
+        untouched_rewired = [name for name in rewired if name not in changed and name not in retagged]
         added = sorted(set(after) - set(before))
         removed = sorted(set(before) - set(after))
 
         print(f"{section}: {len(before)} before, {len(after)} after")
         print(f"  wires unchanged        {len(same)}")
         print(f"  wires changed          {len(rewired)}")
+        print(f"    same path, TAPER     {len(retagged)}")
         if arguments.changed:
-            print(f"    of them not edited   {len(untouched_rewired)}")
+            print(f"    not edited, new path {len(untouched_rewired)}")
         print(f"  new                    {len(added)}")
         print(f"  removed                {len(removed)}")
-        for label, names in (("changed", rewired), ("not edited, rewired", untouched_rewired),
+        for label, names in (("changed", rewired), ("not edited, new path", untouched_rewired),
                              ("new", added), ("removed", removed)):
             if names:
                 shown = " ".join(names[:arguments.list])
