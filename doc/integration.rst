@@ -25,9 +25,14 @@ pass-through carries nothing must still have ``pass_in`` driven, for example
 tied low.
 
 The block uses the metal layers M1 to M7 only. Its supply pins are M7 straps,
-and M8 and M9 belong to the chip. The figures in these notes come from run 12,
-the layout built from commit 40cad2f, and from its sign-off run, unless a
-section names another source.
+and M8 and M9 belong to the chip. The figures of the views, the spare cells,
+the scan chains and the list of section 13 come from run 16, the layout of
+release 1.1. The other figures come from run 12, the layout of release 1.0,
+and each names its run. The two layouts share the netlist, the floorplan and
+the power grid and differ by the spare cells and the ECO stage's three
+buffers. Their setup slacks lie within 2 ps and their power within 0.1 mW of
+each other, while the hold at FF rose from +4.0 to +9.1 ps
+(runs/16_release.rst).
 
 2 Hand-off views
 ================
@@ -43,8 +48,11 @@ File                        View                                          Made b
 =========================== ============================================= ===========================================
 isiro_vse.gds               layout, for chip assembly, DRC and LVS        the flow's merged GDS, copied
 isiro_vse.lef               abstract for floorplan and routing            ``write_abstract_lef`` on the final database
-isiro_vse_SS.lib            timing at SS, 0.63 V, 100 C                   ``write_timing_model``, one session
-isiro_vse_FF.lib            timing at FF, 0.77 V, 0 C                     ``write_timing_model``, one session
+isiro_vse_SS_max.lib        timing at SS, 0.63 V, 100 C, late analysis    ``write_timing_model``, set to flat timing
+                                                                          with derates (section 2.3)
+isiro_vse_SS_min.lib        timing at SS, 0.63 V, 100 C, early analysis   as above
+isiro_vse_FF_max.lib        timing at FF, 0.77 V, 0 C, late analysis      as above
+isiro_vse_FF_min.lib        timing at FF, 0.77 V, 0 C, early analysis     as above
 isiro_vse.v                 netlist without supply pins                   ``write_verilog``
 isiro_vse_pg.v              netlist with supply pins                      ``write_verilog -include_pwr_gnd``
 isiro_vse_SS.spef           parasitics at maximum RC, for the SS netlist  the flow's extraction
@@ -53,11 +61,11 @@ isiro_vse_MODE_CORNER.sdc   constraints of ``func`` and ``shift`` at SS   the mo
                             and FF                                        written back by the timer
 =========================== ============================================= ===========================================
 
-The recipe takes about five minutes at four threads and fails when any view is
+The recipe takes about seven minutes at two threads and fails when any view is
 missing or empty. It reads the database, GDS and SPEF of the folder that
 ``VIEWS_SOURCE`` names, which by default is the folder of the routed-database
-ECO stage of ``make final``. That stage copies the base flow's files when no
-pin is over a limit, as in run 12. The LEF and the two Liberty views are also
+ECO stage of ``make final``. That stage copies the base flow's files when
+nothing is over a target. The LEF and the four Liberty views are also
 committed in views/, and sign-off holds them equal to the ones that a rebuild
 writes. Their writers are deterministic, so an unchanged database gives the
 same files. ``make -f flow/views.mk views-update`` copies a new set into
@@ -79,21 +87,57 @@ clock pins. The abstract carries no antenna figures.
 2.3 Timing views
 ----------------
 
-Each Liberty view is written in an openroad session that holds only its own
-corner, because with two corners loaded the fast view gets the slow corner's
-clock-to-output delays. The session reads the final database and its SPEF
-and a constraint set of its own, with the functional clocks, ``scan_en`` left
-free and no check on the asynchronous resets. No port has a driving cell, whose
-delay would enter every arc. Each input instead takes the slew that a
-``BUFx4_ASAP7_75t_L`` gives it at that corner (45.4 ps rising on ``clk`` at SS,
-22.9 ps at FF, run 12), which a session before it measures.
+Each corner has two Liberty views, one for late (max) and one for early (min)
+analysis. They hold the same pins, arcs and checks and differ only in their
+clock-to-output tables. The chip's timing must read them as a pair, in OpenSTA
+for example as below.
+
+.. code-block:: tcl
+
+   read_liberty -max isiro_vse_SS_max.lib
+   read_liberty -min isiro_vse_SS_min.lib
+
+Both views start from one model that ``write_timing_model`` writes in an
+openroad session that holds only its own corner, because with two corners
+loaded the fast view gets the slow corner's clock-to-output delays. The
+session reads the final database and its SPEF and a constraint set of its own,
+with the functional clocks, ``scan_en`` left free, no check on the
+asynchronous resets and the sign-off derates. No port has a driving cell,
+whose delay would enter every arc. Each input instead takes the slew that a
+``BUFx4_ASAP7_75t_L`` gives it at that corner, which a session before it
+measures.
+
+The writer drops every derate and gives each output its latest path only. A
+further session therefore times the ports flat on the same database, with the
+same constraints and slews, and ``make views`` writes the result into the
+model's tables as listed below.
+
+=================== ===========================================================
+Arc                 Value in the views
+=================== ===========================================================
+Setup and hold      the largest margin over the pin's endpoints with the
+checks              sign-off derates (5% OCV, 10% on the SRAMs), in both views
+Clock-to-output,    the writer's table, moved so that at the pin's own load it
+max view            gives the latest flat arrival with the derates, divided
+                    by 1.05
+Clock-to-output,    the same table, moved to the earliest flat arrival with
+min view            the derates, divided by 0.95
+Clock insertion     the writer's, without derates
+=================== ===========================================================
+
+The clock-to-output arcs are divided by the derate because the chip's timing
+applies its own 5% OCV to them as to any cell's arc. The checks already carry
+the block's derates and must not be derated again. The step stops when an arc
+of the model has no flat figure or the reverse, when a derated margin lies
+below the writer's own, or when the writer's clock-to-output differs from flat
+timing without derates by more than 1 ps.
 
 A view holds for each input its setup and hold checks against each clock that
 captures it, for each output its clock-to-output delay and slew as tables over
 1.44 to 92.16 fF of load, and the minimum and maximum clock insertion delay of
 ``clk`` and ``ring_clk``. The pin capacitances are those of the block's own
 nets. The checks do not depend on the input slew. Because ``scan_en`` is free,
-one view serves both modes, and its checks do not depend on the clock period.
+one pair serves both modes, and its checks do not depend on the clock period.
 The cell area is the outline's, 20,612.62 um2, and ``VDD`` and ``VSS`` are
 supply pins. Pins with no arc are the two resets, the constant outputs
 (``axi_araddr[6:0]``, ``axi_arlen``, ``result_data[31:27]``) and
@@ -261,58 +305,67 @@ change earlier at a pin take that time from the hold slack inside the block.
 
 The LEF and Liberty views were read back as a chip would read them.
 ``make -f flow/views.mk views-readback`` places the macro in a wrapper top
-whose ports connect straight to its pins and times it with the views at each
-corner. It times the final database of run 12 flat with its SPEF under the
-same constraints. These are the functional clocks and budgets with ``scan_en``
-free, a ``BUFx4_ASAP7_75t_L`` at every input and 5 fF at every output, with the
+whose ports connect straight to its pins and times it at each corner with the
+max view for late and the min view for early analysis. It times the final
+database of run 16 flat with its SPEF under the same constraints. These are
+the functional clocks and budgets with ``scan_en`` free, a
+``BUFx4_ASAP7_75t_L`` at every input and 5 fF at every output, with the
 budgets counted from the clock edge at the clock pin. The input arrivals and
 the output required times are then equal in both, and the difference in slack
 at each port is what the views carry differently from the layout.
 
 The tables give the range of that difference over each group of ports, as the
-views' slack less the flat slack, so that a positive figure means that the
-views are optimistic. The first table takes the sign-off derates (5% OCV, 10%
-on the SRAMs), as the chip's own timing would.
+views' slack less the flat slack. A positive figure means that the views are
+optimistic and a negative one that they are pessimistic. The first table takes
+the sign-off derates as the chip's own timing would, with 5% OCV on every
+cell, the block's arcs included, and 10% on the SRAMs. The read-back fails
+when a port is optimistic there by more than 7 ps.
 
-=========== ===== ============== =============== ============== =============
-Group       Ports SS setup (ps)  SS hold (ps)    FF setup (ps)  FF hold (ps)
-=========== ===== ============== =============== ============== =============
-AXI in      266   +19.2 to +35.5 +13.4 to +17.6  +11.6 to +22.7 +6.5 to +9.3
-AXI out     41    -3.9 to +1.2   +13.5 to +25.5  -3.3 to +3.7   +3.5 to +12.0
-Streams in  67    +23.6 to +33.2 +14.6 to +16.5  +14.2 to +20.8 +7.5 to +8.5
-Streams out 62    -4.0 to -3.1   +16.2 to +114.1 -3.4 to -2.7   +9.2 to +60.8
-Pass in     288   +23.8 to +28.0 +15.7 to +19.7  +14.2 to +16.5 +8.2 to +10.5
-Pass out    288   -3.8 to -3.1   +16.0 to +17.5  -3.2 to -2.6   +8.9 to +9.9
-Scan in     17    +22.3 to +27.1 +15.2 to +24.9  +13.1 to +15.7 +7.7 to +14.0
-Scan out    16    -4.1 to -3.8   +14.9 to +31.6  -3.3 to -2.9   +8.9 to +19.3
-Ring in     10    +10.8 to +36.8 +5.1 to +17.7   +7.6 to +22.8  +2.4 to +9.7
-Ring out    10    -4.8 to -2.7   +12.4 to +14.1  -3.2 to -0.8   +5.4 to +7.7
-=========== ===== ============== =============== ============== =============
+=========== ===== =============== =============== =============== ===============
+Group       Ports SS setup (ps)   SS hold (ps)    FF setup (ps)   FF hold (ps)
+=========== ===== =============== =============== =============== ===============
+AXI in      266   +0.2 to +4.1    -3.7 to -0.3    +0.3 to +3.2    -3.3 to -0.7
+AXI out     41    -3.6 to +1.9    -1.4 to +3.9    -3.1 to +4.2    -4.0 to +2.9
+Streams in  67    +2.9 to +4.1    -3.7 to -2.9    +2.2 to +3.2    -3.3 to -2.6
+Streams out 62    -3.7 to -2.9    +3.2 to +4.0    -3.2 to -2.5    +2.3 to +3.1
+Pass in     288   +3.5 to +4.0    -3.6 to -3.2    +2.8 to +3.1    -3.2 to -2.8
+Pass out    288   -3.5 to -2.7    +3.0 to +3.8    -3.0 to -2.4    +2.2 to +2.8
+Scan in     17    +0.7 to +4.9    -3.9 to -0.5    +0.6 to +3.2    -3.2 to -0.3
+Scan out    16    -3.9 to -3.5    +3.7 to +4.1    -3.1 to -2.8    +2.7 to +3.0
+Ring in     10    -5.0 to +4.9    -5.1 to +3.7    -2.5 to +3.3    -3.4 to +1.8
+Ring out    10    -5.0 to -3.0    +3.4 to +4.7    -3.2 to -1.2    +1.2 to +3.0
+=========== ===== =============== =============== =============== ===============
 
-Without derates the views follow the layout closely except for hold at the
-outputs, as the second table shows.
+The differences come from the pin capacitance, which the chip's timing treats
+as one lumped load where the layout has a resistive wire. With the derates no
+port is optimistic by more than 4.9 ps (``ring_in_data[1]``, setup at SS), and
+the most pessimistic is 5.1 ps at the same pin for hold. In run 12, whose
+views were read back the same way while the steps were written,
+``ring_in_data[7]``, the block's longest input wire (17.0 fF), was 6.2 ps
+optimistic for hold at SS.
 
-=========== ===== ============= =============== ============= =============
-Group       Ports SS setup (ps) SS hold (ps)    FF setup (ps) FF hold (ps)
-=========== ===== ============= =============== ============= =============
-AXI in      266   +1.6 to +4.5  -3.8 to -0.9    +1.3 to +3.5  -3.3 to -1.2
-AXI out     41    -3.7 to +1.2  +14.2 to +26.9  -3.1 to +3.6  +3.7 to +12.7
-Streams in  67    +3.4 to +4.6  -3.8 to -2.8    +2.6 to +3.5  -3.3 to -2.6
-Streams out 62    -3.8 to -3.0  +17.0 to +120.1 -3.2 to -2.6  +9.7 to +64.0
-Pass in     288   +3.8 to +4.5  -3.7 to -3.1    +3.0 to +3.5  -3.3 to -2.7
-Pass out    288   -3.6 to -2.9  +16.8 to +18.4  -3.1 to -2.5  +9.3 to +10.4
-Scan in     17    +2.8 to +5.0  -4.0 to -2.1    +1.7 to +3.5  -3.3 to -1.4
-Scan out    16    -3.9 to -3.7  +15.7 to +33.3  -3.1 to -2.8  +9.4 to +20.3
-Ring in     10    -7.0 to +5.0  -4.7 to +7.1    -2.6 to +3.4  -3.2 to +2.7
-Ring out    10    -4.6 to -2.6  +13.0 to +14.8  -3.0 to -0.7  +5.7 to +8.1
-=========== ===== ============= =============== ============= =============
+Without derates the outputs read as with them, but the inputs keep the
+block's derates that their checks carry, as the second table shows.
 
-Apart from hold at the outputs and the ring inputs, the differences stay
-within 5 ps. They come from the pin capacitance, which the chip's timing
-treats as one lumped load where the layout has a resistive wire. The ring
-inputs differ by up to 7.1 ps in either direction. The scan input group covers
-``scan_en`` and ``scan_in[15:0]``, and the ring groups include ``scan_in[16]``
-and ``scan_out[16]``.
+=========== ===== =============== =============== =============== ===============
+Group       Ports SS setup (ps)   SS hold (ps)    FF setup (ps)   FF hold (ps)
+=========== ===== =============== =============== =============== ===============
+AXI in      266   -30.8 to -12.8  -24.3 to -18.7  -17.3 to -6.3   -14.6 to -11.5
+AXI out     41    -3.4 to +1.8    -1.5 to +4.1    -2.9 to +4.0    -4.2 to +3.1
+Streams in  67    -24.7 to -15.2  -24.4 to -21.2  -14.6 to -7.6   -15.4 to -13.1
+Streams out 62    -3.5 to -2.7    +3.4 to +4.2    -3.0 to -2.3    +2.5 to +3.2
+Pass in     288   -18.6 to -16.1  -26.5 to -23.2  -9.4 to -8.1    -15.9 to -14.5
+Pass out    288   -3.4 to -2.5    +3.2 to +4.0    -2.9 to -2.3    +2.3 to +3.0
+Scan in     17    -17.6 to -12.8  -32.1 to -16.2  -9.6 to -6.6    -19.8 to -9.5
+Scan out    16    -3.7 to -3.3    +3.9 to +4.3    -2.9 to -2.6    +2.9 to +3.1
+Ring in     10    -34.3 to -4.6   -19.0 to -6.6   -19.3 to -2.3   -11.6 to -4.7
+Ring out    10    -4.7 to -2.9    +3.6 to +4.9    -3.1 to -1.2    +1.2 to +3.2
+=========== ===== =============== =============== =============== ===============
+
+A chip that times the views without OCV is therefore pessimistic at the
+block's inputs, by up to 34.3 ps at SS and 19.8 ps at FF. The scan input group covers ``scan_en`` and
+``scan_in[15:0]``, and the ring groups include ``scan_in[16]`` and
+``scan_out[16]``.
 
 5.3 What the views do not carry
 -------------------------------
@@ -321,15 +374,13 @@ The timing views leave out the items below. The chip's timing with the views
 must keep the margins named here, and the chip is signed off flat with the
 netlist and the SPEF.
 
-- On-chip variation inside the block. ``write_timing_model`` drops every
-  derate, the 5% OCV and the 10% of the typical-only SRAM models alike. The
-  views are then optimistic by up to 36.8 ps of setup and 24.9 ps of hold at
-  the inputs at SS, and by up to 22.8 ps and 14.0 ps at FF.
-- The earliest clock-to-output path. Each output carries only its latest
-  path, so hold at the chip's receiving registers is optimistic by the spread
-  between the two. Without derates it is 120.1 ps at SS and 64.0 ps at FF for
-  ``query_ready``, up to 33.3 ps and 20.3 ps for the other outputs, and
-  18.4 ps and 10.4 ps on the pass-through.
+- Derates other than the sign-off ones. The checks carry the block's 5% OCV
+  and the SRAMs' 10%, and the clock-to-output arcs are set for the chip's own
+  5% (section 2.3). With a larger derate at the chip the checks stay at 5%,
+  and the chip must keep the difference as margin at the block's inputs.
+- The resistive pin wires. The views treat each pin's wire as a lumped load,
+  so they can be optimistic for hold by the few ps of section 5.2, which the
+  chip's hold margin at the block's pins must cover.
 - The crossings between ``clk`` and ``ring_clk``. They lie inside the block,
   and the views hold no arc from one clock to the other. The chip must treat
   the two clocks as asynchronous. ``scan_en`` carries checks against both.
@@ -435,7 +486,7 @@ host must write that row again.
 ======
 
 The block has 17 scan chains of ASAP7 SDFH flops, stitched into the hand-off
-netlist. They are listed below as stitched in run 12. SDFH has only an
+netlist. They are listed below as stitched in run 16. SDFH has only an
 inverting output, so every link inverts, and a chain inverts as a whole when
 it holds an odd number of flops.
 
@@ -461,7 +512,10 @@ The block is timed in two modes. In ``func`` the clocks run at full rate with
 ``scan_en`` low. In ``shift`` both clocks run at 100 MHz with ``scan_en``
 high, so a load of the longest chain takes 597 cycles (5.97 us). The clock
 gates' test enable is ``scan_en``, so every gated flop is clocked in shift.
-All 17 chains shift in simulation of the final netlist of run 12.
+All 17 chains shift in simulation of the final netlist of run 16, and a load,
+capture and unload of 8 random states through every chain matched the RTL
+bit by bit (verification record, section 4). No ATPG has been run, so no
+pattern set and no fault coverage exist.
 
 10 Power grid
 =============
@@ -529,11 +583,62 @@ SRAM current than the grid was sized for. Real memories will replace both
 figures. The block's power must be taken from the netlist and SPEF with the
 chip's own activity, because the timing views carry none.
 
-12 Items not signed off
+12 Spare cells
+==============
+
+The block carries 87 clusters of spare cells for functional fixes made in
+metal alone (specification section 9.5). They stand on a staggered grid over
+the core, rows about 12.4 um apart and clusters about 22.3 um apart in a row,
+outside the SRAMs with their 2 um halos and outside the pass-through fences.
+Every free point of the core lies within 15 um (Manhattan) of each spare
+type. Each cluster holds the LVT cells below.
+
+=========== =============================== ===========
+Type        Cell                            Per cluster
+=========== =============================== ===========
+inv         ``INVx2_ASAP7_75t_L``           2
+buf         ``BUFx2_ASAP7_75t_L``           1
+nand2       ``NAND2x2_ASAP7_75t_L``         1
+nor2        ``NOR2x2_ASAP7_75t_L``          1
+aoi21       ``AOI21x1_ASAP7_75t_L``         1
+oai21       ``OAI21x1_ASAP7_75t_L``         1
+aoi22       ``AOI22x1_ASAP7_75t_L``         1
+oai22       ``OAI22x1_ASAP7_75t_L``         1
+ao22        ``AO22x2_ASAP7_75t_L``          1
+dff         ``DFFHQNx2_ASAP7_75t_L``        1
+tielo       ``TIELOx1_ASAP7_75t_L``         2
+=========== =============================== ===========
+
+The instances are named ``spare_<cluster>_<type>_<n>``, for example
+``spare_r4c4_nand2_0``, and their tie nets ``spare_<cluster>_low_<n>``. The
+cluster name gives its grid row and column (``r4c4``), and ``g0`` is a cluster
+added in the channel between the bitmap SRAMs. The places are those of the
+final DEF and database.
+
+Every input, the flop's clock included, is held low by one of the cluster's
+two tie cells, and every output is open. The spares and their tie nets are
+``dont_touch``, and no spare flop lies on a scan chain. A fix is made as
+below.
+
+1. Pick the nearest cluster with the types the fix needs. A 2:1 mux is the
+   AO22 with one of the cluster's inverters on the select.
+2. Clear ``dont_touch`` on the spare and on its tie net, because the database
+   refuses to disconnect a pin of a ``dont_touch`` net.
+3. Move the spare's inputs from the tie net to the fix's nets, and connect its
+   output. A spare flop's clock pin goes to the nearest leaf net of the clock
+   tree (``clkbuf_leaf_*``), and the clock skew of that leaf must be checked.
+4. Route the changed nets only and time the block flat again.
+
+A spare used at 15 um drives up to 30 um of wire, which adds about 4.5 ps of
+wire delay and 13 to 16 ps of cell delay for an x2 cell at SS. A fix on a
+path with less than about 25 ps of slack takes an x2 spare or the nearest
+cluster.
+
+13 Items not signed off
 =======================
 
-The block is signed off. The sign-off run of run 12 passed every check that
-applies to an ASAP7 block, and no item is pending. The items below lie outside
+The block is signed off. The sign-off of run 16 (release 1.1) passed every
+check that applies to an ASAP7 block, and no item is pending. The items below lie outside
 that sign-off or rest on estimates, and the chip must allow for them.
 
 - SRAM models. The kit's SRAM macros have typical-only Liberty views, so every
@@ -541,28 +646,40 @@ that sign-off or rest on estimates, and the chip must allow for them.
   through the macros, which sign-off derates by 10%, the SRAM power of
   section 11 and the IR drop of section 10, which takes that power. Real
   memories will replace them.
-- Hold in flat timing. The worst hold slack is +4.0 ps at FF, on one
+- Hold in flat timing. The worst hold slack is +9.1 ps at FF, on one
   register-to-register path in the hop unit
-  (``u_hop_unit/g_new_id[1].id_copy[17]`` to
-  ``u_hop_unit/g_slot[27].slot_id[17]``). The specification (section 11) aims
+  (``u_hop_unit/g_new_id[0].id_copy[22]`` to
+  ``u_hop_unit/g_slot[2].slot_id[22]``). The specification (section 11) aims
   at about 6 ps at the block's sign-off, because a block's hold reads 4 to
-  6 ps worse in flat timing at a top, and this path has 2 ps less. It lies
-  inside the block and the views do not carry it. The chip's flat hold check
-  with the netlist and SPEF must cover it.
+  6 ps worse in flat timing at a top. The path lies inside the block and the
+  views do not carry it, so the chip's flat hold check with the netlist and
+  SPEF must cover it.
 - Timing views. The LEF and Liberty views leave out the items of section 5.3,
   and the chip's timing with the views must keep the margins given there.
 - SRAM layout. The GDS leaves the seven SRAM macros empty, as the kit gives
   them (section 2.2). The chip's GDS merge must fill them in where real
   memories exist.
 - LVS. ASAP7 has no LVS deck. The block's LVS traced the metal and vias of
-  the GDS to the cells' pins and found no open or short on any of its 55,443
+  the GDS to the cells' pins and found no open or short on any of its
   nets, but it extracted no device, and it took the SRAM macros as their LEF
   pins.
-- DRC. The sign-off DRC ran the deck on 47 of the die's 231 windows and found
-  no violation. It does not judge 19,731 markers in 16 rules that the kit's
-  stock blocks break too. The chip's own DRC must cover the whole block.
+- DRC. The kit has no sign-off deck. The sign-off DRC ran the flow's KLayout
+  deck on 47 of the die's 231 windows, its rule for a die of this size, and
+  found no violation. It counts apart, and does not judge, 20,069 markers in
+  16 rules that the kit's stock blocks break too. The chip's own DRC must
+  cover the whole block.
 - Antennas. The kit has no antenna rules. No antenna check was run, and the
   abstract carries no antenna figures.
 - Equivalence. The final netlist was proved equal to the synthesized one with
   ``scan_en`` low only. The scan paths are covered by the shift simulation of
-  every chain (section 9).
+  every chain and by a load, capture and unload simulation of the final
+  netlist against the RTL (section 9).
+- Test patterns. No ATPG tool is installed, so the block comes with no scan
+  pattern set and no fault coverage. The chip's test flow must generate them
+  from the netlist and the chain order of section 9.
+- Clock nets after the ECO stage. The stage takes the clock tree's
+  non-default rules off for its route and puts them back after, and the 273
+  clock nets that carry a rule keep their paths but are marked TAPER. The
+  rules only double the spacing, so the shapes are those of the tree's
+  route, but a router that edits these nets later reads them as default-rule
+  wires.

@@ -545,6 +545,57 @@ adds 50 fF. A leaf shared by 25 flops and one macro reaches about 63 ps of
 slew at TT, and a mirrored pair on one leaf about 98 ps, against the 60 ps
 limit.
 
+9.5 Spare cells
+---------------
+
+The block carries spare cells so that a late functional fix can be made in
+metal alone. They are placed after global placement in 87 clusters on a
+staggered grid over the free core, outside the SRAMs with their 2 um halos and
+outside the pass-through fences, and legalized with the other cells. Each
+cluster holds the LVT cells below, 1,131 cells and 134.5 um2 in all, about
+1.6% of the standard-cell area.
+
+============== ============================== ===========
+Type           Cell                           Per cluster
+============== ============================== ===========
+inverter       ``INVx2_ASAP7_75t_L``          2
+buffer         ``BUFx2_ASAP7_75t_L``          1
+NAND2          ``NAND2x2_ASAP7_75t_L``        1
+NOR2           ``NOR2x2_ASAP7_75t_L``         1
+AOI21, OAI21   ``AOI21x1``, ``OAI21x1``       1 each
+AOI22, OAI22   ``AOI22x1``, ``OAI22x1``       1 each
+mux            ``AO22x2_ASAP7_75t_L``         1
+flop           ``DFFHQNx2_ASAP7_75t_L``       1
+tie low        ``TIELOx1_ASAP7_75t_L``        2
+============== ============================== ===========
+
+The kit has no mux cell, so the AO22 with one of the cluster's inverters on
+the select stands in for a 2:1 mux. Every input, the flop's clock included, is
+tied low through a tie cell, and every output is open. The spare flops stay
+off the clock tree, so they take no clock power and add no sink that the tree
+would balance. A fix joins a flop's clock to the nearest leaf net of the tree.
+The spares and their tie nets are ``dont_touch`` and lie on no scan chain.
+
+Every point of the free core lies within 15 um (Manhattan) of each spare type.
+The distance D follows from the wire that a fix adds, about 2D from the fix
+point to the spare and on, at SS with the platform's wire RC (32.3 ohm/um,
+0.173 fF/um) and a 2 fF load pin.
+
+======= ======= ======== ========= ====================== ==================
+D       Wire    Wire C   Wire R    Wire delay             Slew, OAI22x1
+======= ======= ======== ========= ====================== ==================
+10 um   20 um   3.5 fF   646 ohm   2.4 ps                 84 ps
+15 um   30 um   5.2 fF   969 ohm   4.5 ps                 107 ps
+20 um   40 um   6.9 fF   1293 ohm  7.1 ps                 130 ps
+======= ======= ======== ========= ====================== ==================
+
+At 15 um the wire adds 4.5 ps, under a third of the 14 ps of setup slack that
+a fix can expect on the block's worst paths, and the weakest spare stays far
+under the 288 ps that repair aims at. The x2 cells add 13 to 16 ps of cell
+delay for that load, and the x1 cells about 26 ps, so a fix on a path with
+less than about 25 ps of slack takes an x2 spare or the nearest cluster. At
+10 um the clusters would take about 3% of the cell area.
+
 10 Targets and their checks
 ===========================
 
@@ -573,6 +624,8 @@ datapath fanout after placement        at most 32 cell inputs   31 plus the scan
 SLVT cells                             at most 35% of cells                           own script on the final netlist
 scan chains, four-state reset,         as specified             17 chains             own scripts
 outline and pins
+spare cells                            each type within 15 um,  87 clusters, 1.6%     own script (floorplan check) on the
+                                       1% to 2% of cell area                          placed and final database
 ====================================== ======================== ===================== ==========================================
 
 The bench measures ``bench_vector_cycles`` from the ports alone, as the slope
@@ -587,19 +640,20 @@ with a slack margin, so that the slack which detailed routing and extraction
 take still leaves the sign-off figures positive. The margins are derived from
 the movement of the worst slack after the last repair in runs 06 to 08, listed
 below. Run 07 is the sign-off of run 06's layout. Run 12 is the first run
-with the margins that follow from them.
+with the margins that follow from them, and run 16 the first with the ECO
+stage's hold repair.
 
-====================== ================== ================== ==================
-Quantity               Runs 06 and 07     Run 08             Run 12
-====================== ================== ================== ==================
-setup margin, hold     0 ps, 10 ps        0 ps, 10 ps        10 ps, 12 ps
-setup after placement  n/a                +28.0 ps           +59.8 ps
-setup after the tree   n/a                +2.7 ps            +11.7 ps
-setup after glob. rt.  -0.01 ps           scan_en paths only +13.1 ps
-setup at sign-off, SS  +11.8 ps           +2.1 ps            +14.0 ps
-hold after glob. rt.   +9.3 ps            +9.7 ps            +12.0 ps
-hold at sign-off, FF   +5.5 ps            +5.1 ps            +4.0 ps
-====================== ================== ================== ==================
+====================== ================== ================== ================== ==================
+Quantity               Runs 06 and 07     Run 08             Run 12             Run 16
+====================== ================== ================== ================== ==================
+setup margin, hold     0 ps, 10 ps        0 ps, 10 ps        10 ps, 12 ps       10 ps, 12 ps
+setup after placement  n/a                +28.0 ps           +59.8 ps           +58.8 ps
+setup after the tree   n/a                +2.7 ps            +11.7 ps           +20.7 ps
+setup after glob. rt.  -0.01 ps           scan_en paths only +13.1 ps           +12.8 ps
+setup at sign-off, SS  +11.8 ps           +2.1 ps            +14.0 ps           +12.8 ps
+hold after glob. rt.   +9.3 ps            +9.7 ps            +12.0 ps           +11.8 ps
+hold at sign-off, FF   +5.5 ps            +5.1 ps            +4.0 ps            +9.1 ps (ECO)
+====================== ================== ================== ================== ==================
 
 Setup after placement is read with ideal clocks, and the later figures with
 propagated clocks. Routing and extraction took at most 0.6 ps of setup slack
@@ -614,9 +668,18 @@ mainly port buffers. The port budgets stay as section 3 gives them.
 
 Run 12 kept the setup margin through routing, but detailed routing took 8.0 ps
 of hold slack from one register-to-register path in the hop unit
-(``g_new_id[1].id_copy[17]`` to ``g_slot[27].slot_id[17]``), so +4.0 ps stand
-at FF. The block meets its hold limit, but 2 ps less than this section aims
-at remain for flat timing at a top.
+(``g_new_id[1].id_copy[17]`` to ``g_slot[27].slot_id[17]``), so +4.0 ps stood
+at FF, 2 ps less than this section aims at for flat timing at a top.
+
+The routed-database ECO stage of ``make final`` therefore holds the aim. On
+the extracted parasitics it repairs every hold endpoint at FF under 6 ps, and
+aims the repair at 9 ps, because the new wires took up to 2 ps from the
+repaired endpoints in run 15. It places hold buffers only in free sites with
+every other cell locked, swaps a cell only for one of the same footprint
+when setup needs it, and routes only the changed nets, so that a late repair
+leaves the rest of the layout as it was. Run 15 took run 12's database from
++4.0 ps to +8.8 ps at FF with setup kept at +16.1 ps at SS, and run 16 stands
+at +9.1 ps at FF and +12.8 ps at SS.
 
 12 Known risks
 ==============
