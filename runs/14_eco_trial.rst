@@ -68,3 +68,11 @@ beside the release run's router (22.7 GB) left too little memory on the
 machine. The trial's re-route, GDS and sign-off were therefore not completed,
 and that the ECO stage routes clean stays unshown. It is listed in the
 README as open.
+
+Follow-up
+=========
+
+Run 15 ran the same trial limit on the same database with the incremental ECO
+stage, together with the hold repair, and routed it clean in one round
+(runs/15_eco_run12.rst). The whole-block re-route of this trial is no longer
+part of the flow.

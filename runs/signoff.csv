@@ -1,16 +1,16 @@
 name,figure,value
 isiro_vse,bench_passthrough_latency,2
 isiro_vse,bench_vector_cycles,3.559
-isiro_vse,cell_area_um2,8572.94
+isiro_vse,cell_area_um2,8719.07
 isiro_vse,core_area_um2,19959.4
 isiro_vse,die_area_um2,20612.6
 isiro_vse,excepted_endpoints,688
 isiro_vse,exceptions,18
-isiro_vse,hold_slack_ns,0.004032
+isiro_vse,hold_slack_ns,0.009093
 isiro_vse,max_delays_ns,14.9375
 isiro_vse,period_ns,0.9375
-isiro_vse,power_mw,66.4733
-isiro_vse,setup_slack_ns,0.01402
+isiro_vse,power_mw,66.5666
+isiro_vse,setup_slack_ns,0.012758
 isiro_vse,synth_cells,50096
 isiro_vse,timed_endpoints,41654
-isiro_vse,wire_length_um,374873
+isiro_vse,wire_length_um,375987
