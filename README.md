@@ -31,7 +31,9 @@ netlist again. Synthesis gives 50,096 cells.
 
 ## Status
 
-Release 1.1 is commit f659548. Its figures come from run 16 (runs/), a
+Release 1.1 is the RTL, flow and views of commit f659548, with the sign-off
+record (runs/signoff.csv) of commit 34b88e8. The commits after f659548 change
+only documents, records and the categories of the ECO wire report. Its figures come from run 16 (runs/), a
 `make signoff` at eight threads in a clean clone with an empty build folder:
 placement and routing with the flow of commit 137e7cd, and the ECO stage,
 views and own checks of commit 7f9d2e6, which came into the clone while it
