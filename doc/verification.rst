@@ -131,7 +131,7 @@ frozen RTL.
 ======================
 
 signoff's mutants and coverage checks run on every landing. The whole sign-off
-of run 12 (RTL of commit 301c903) caught 93.3% of the mutants over all modules
+of run 16 (RTL of commit ab1b21c) caught 93.3% of the mutants over all modules
 (28 of 30) and 90.0% of those in control logic (18 of 20), with 99.2% of lines
 and 98.5% of branches covered.
 
@@ -265,10 +265,10 @@ instance names. The re-encoded hop state machine, merged memory rows, and
 registers that synthesis merged or tied are accounted for, and a scan flop
 that cannot be mapped fails the check. Loads and unloads follow the chain
 order of the placed database, so a chain reordered after stitching fails. The
-check also compares the outputs and the SRAM contents after capture. On run
-12's final database it compared 79,144 chain bits, 3,360 port bits and
-593,152 SRAM bits over 8 states with no mismatch, and the captures changed
-28,953 bits. report_risks.tcl is a report
+check also compares the outputs and the SRAM contents after capture. On the
+final databases of runs 12 and 16 it compared 79,144 chain bits, 3,360 port
+bits and 593,152 SRAM bits over 8 states with no mismatch, and the captures
+changed 28,953 bits. Its seed is fixed, so both runs drew the same states. report_risks.tcl is a report
 for the specification's section 12, not a check with a limit.
 
 5 Known gaps

@@ -140,6 +140,8 @@ reason = "scan flops are swapped and stitched after synthesis by the flow"
 # ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
+# The spare cells (spare_*) need no entry: their inputs are tied and their
+# outputs drive nothing, which the structure check passed in run 16.
 [[allow]]
 what   = "constant_output"
 names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]",
