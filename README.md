@@ -50,8 +50,8 @@ with `--record` (runs/signoff.csv), and with `--release`
 and every own check on the placed and final databases passed. The lock check
 was not applicable in the clone, which has no locked limits beside it; the
 locked limits are copied into signoff/. CI (`.ci/run`, `make test`) passed
-on commit 2d25ebb from a clean clone with an empty HOME in 26.2 minutes
-(18 passed, 0 failed), while the sign-off runs shared the machine.
+on commit 264fee4 from a clean clone with an empty HOME in 21.4 minutes
+(18 passed, 0 failed).
 
 Changes since release 1.0 (commit b46ccb9):
 
@@ -70,6 +70,10 @@ Changes since release 1.0 (commit b46ccb9):
   overlap case as an expected-failure check, the four-cycle spacing in the
   beam assertion, formal proofs of the four surviving mutants, and a scan
   load, capture and unload simulation of the final netlist against the RTL.
+
+The picture shows the routed design of run 16: query loader (green), hop
+unit (yellow), vector buffer (cyan), multiply array (magenta), beam unit
+(orange) and the pass-through stages fenced at the west and east edges.
 
 The measured results are listed against the specification's targets below.
 
