@@ -8,6 +8,8 @@ CONFIG       := signoff/isiro_vse.toml
 ECO_CONFIG   := signoff/isiro_vse_eco.toml
 FLOW         := $(MAKE) --no-print-directory -f flow/flow.mk
 ECO          := $(MAKE) --no-print-directory -f eco/eco.mk
+# Extra flags for the whole sign-off runs of make signoff, such as --record
+SIGNOFF_FLAGS ?=
 RESULTS      := build/flow/results/asap7/isiro_vse/base
 
 .PHONY: all test model-test cases check-cases function reset-x overlap formal flow-place early checks \
@@ -88,7 +90,7 @@ signoff: final
 	status=0; \
 	$(MAKE) --no-print-directory -f flow/views.mk views || status=1; \
 	$(MAKE) --no-print-directory -f flow/views.mk views-readback || status=1; \
-	signoff run $(CONFIG) || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(FLOW) -k checks checks-final || status=1; \
 	$(ECO) base-check || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
@@ -104,7 +106,7 @@ signoff-eco:
 	status=0; \
 	$(ECO) views-eco || status=1; \
 	$(ECO) views-eco-readback || status=1; \
-	signoff run $(ECO_CONFIG) || status=1; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(ECO) -k checks-eco || status=1; \
 	exit $$status
 

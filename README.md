@@ -255,7 +255,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts.
 | `make final` | the flow to GDS, ending with the routed-database ECO stage, which repairs hold at FF and pins over a limit, or passes the stock files through |
 | `make formal` | the proofs that the four surviving mutants change no port behaviour (about 5 minutes) |
 | `make views` | the hand-off views of the final database into build/views (GDS, LEF, max and min Liberty at SS and FF, netlists, SPEF, SDC by mode) |
-| `make signoff` | `make final`, `make views`, the view read-back, a whole `signoff run`, every own check on the placed and final databases, the base check, and `make signoff-eco` |
+| `make signoff` | `make final`, `make views`, the view read-back, a whole `signoff run`, every own check on the placed and final databases, the base check, and `make signoff-eco`; `SIGNOFF_FLAGS=--record` passes `--record` to both whole sign-off runs |
 | `make -f flow/flow.mk eco-report` | the ECO stage's wires against the stock final DEF, net by net |
 | `make eco-test` | release 1.2's patched copy: model tests, cases against the patched generator, `signoff run --only lock,design,bench` of signoff/isiro_vse_eco.toml |
 | `make signoff-eco` | release 1.2 on the final database of `make final`: patched copy and its synthesis, the metal-only ECO stage, views and read-back, the ECO's sign-off and own checks |
