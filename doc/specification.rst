@@ -667,6 +667,21 @@ layers' spacing (0.036 um on M1 to M3, 0.048 um on M4 and M5, 0.064 um on M6
 and M7). The ECO changes 16 nets, of which 6 are new, and the GDS differs
 from release 1.1's on M1 to M6 and V1 to V5.
 
+That route leaves wires of the changed nets at the layers' own spacing
+beside clock wires (section 14 of the integration notes). The stage
+therefore has a second route, chosen by ``ECO_ROUTE = held`` in
+eco/eco.mk: the edited database is written as DEF and read into a scratch
+design in which every other net is a special net whose wire shapes are
+special wires, so that the router cannot move it, and each shape of a net
+with the tree's rule has obstruction strips beside it as wide as the rule's
+spacing less the layer's own (eco/held_nets.py). The changed nets are routed
+there with the layers' own rules and the router's settings of release 1.1
+(eco/held_route.tcl), and their wires are copied item by item into the
+edited database, which keeps every other wire and every cell as it was
+(eco/splice_wires.py). The clock tree's rules stay on throughout. Release
+1.2 as signed off uses the first route; the second was run on a copy of the
+frozen database (run 22) and is not yet signed off in a clean build.
+
 10 Targets and their checks
 ===========================
 

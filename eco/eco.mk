@@ -68,12 +68,38 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" \
        FLOW_VARIANT=metal_eco
 
+# ECO_ROUTE = rules_off routes the changed nets in the ECO database with the
+# clock tree's rules taken off for the route, as release 1.1's stage does
+# (release 1.2 as signed off). ECO_ROUTE = held routes them in a scratch
+# design with every other net held fixed and the rule spacing kept by
+# obstruction strips, and copies their wires back.
+ECO_ROUTE ?= rules_off
+HELD = HELD_DEF_IN=$(METAL_RESULTS)/5_metal_held_input.def HELD_DEF_OUT=$(METAL_RESULTS)/5_metal_held.def \
+       HELD_CHANGED=$(METAL_RESULTS)/5_metal_changed.txt HELD_ROUTED=$(METAL_RESULTS)/5_metal_held_routed.odb
+SPLICE = SPLICE_MAIN=$(METAL_RESULTS)/5_metal_grt.odb SPLICE_SCRATCH=$(METAL_RESULTS)/5_metal_held_routed.odb \
+         SPLICE_INPUT=$(METAL_RESULTS)/5_metal_input.odb SPLICE_CHANGED=$(METAL_RESULTS)/5_metal_changed.txt \
+         SPLICE_OUT=$(METAL_RESULTS)/6_1_fill.odb
+
 .PHONY: metal-eco metal-eco-report
 metal-eco:
 	rm -rf $(METAL_RESULTS) $(METAL_REPORTS) $(METAL_LOGS)
 	mkdir -p $(METAL_RESULTS) $(METAL_REPORTS) $(METAL_LOGS)
 	for suffix in odb sdc spef; do cp $(FROZEN_RESULTS)/6_final.$$suffix $(METAL_RESULTS)/5_metal_input.$$suffix || exit 1; done
+ifeq ($(ECO_ROUTE),rules_off)
 	$(ORFS) RUN_SCRIPT=$(ECO_DIR)metal_eco.tcl RUN_LOG_NAME_STEM=5_metal_eco run
+else ifeq ($(ECO_ROUTE),held)
+	$(ORFS) METAL_ECO_HELD=1 RUN_SCRIPT=$(ECO_DIR)metal_eco.tcl RUN_LOG_NAME_STEM=5_metal_eco run
+	grep -q "METAL_ECO: edits and global route written" $(METAL_LOGS)/5_metal_eco.log
+	$(HELD) $(ORFS) RUN_SCRIPT=$(ECO_DIR)held_nets.py RUN_LOG_NAME_STEM=5_metal_held_nets run
+	grep -q "^HELD_NETS: .* written" $(METAL_LOGS)/5_metal_held_nets.log
+	$(HELD) $(ORFS) RUN_SCRIPT=$(ECO_DIR)held_route.tcl RUN_LOG_NAME_STEM=5_metal_held_route run
+	grep -q "^HELD_ROUTE: routed with 0 violations" $(METAL_LOGS)/5_metal_held_route.log
+	$(SPLICE) $(ORFS) RUN_SCRIPT=$(ECO_DIR)splice_wires.py RUN_LOG_NAME_STEM=5_metal_splice run
+	grep -q "^SPLICE: .* written" $(METAL_LOGS)/5_metal_splice.log
+	cp $(METAL_RESULTS)/5_metal_input.sdc $(METAL_RESULTS)/6_1_fill.sdc
+else
+	$(error ECO_ROUTE is rules_off or held, not $(ECO_ROUTE))
+endif
 	test -s $(METAL_RESULTS)/6_1_fill.odb
 	cp $(METAL_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/6_final.sdc
 	$(ORFS) do-6_report do-gds
@@ -123,8 +149,9 @@ base-record:
 # Views of release 1.2
 # ----------------------------------------------------------------------------
 
+VIEWS_ECO_DIR ?= $(PROJECT_ROOT)/build/views_eco
 VIEWS = $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/views.mk \
-        VIEWS_SOURCE=$(METAL_RESULTS) VIEWS_DIR=$(PROJECT_ROOT)/build/views_eco \
+        VIEWS_SOURCE=$(METAL_RESULTS) VIEWS_DIR=$(VIEWS_ECO_DIR) \
         COMMITTED_VIEWS=$(PROJECT_ROOT)/views/eco
 
 .PHONY: views-eco views-eco-readback views-eco-update

@@ -475,6 +475,18 @@ orfs_write_db $::env(RESULTS_DIR)/5_metal_grt.odb
 estimate_parasitics -global_routing
 report_new_logic "global route"
 
+# With METAL_ECO_HELD = 1 the stage ends here: eco/eco.mk routes the changed
+# nets in a scratch design in which every other net is held fixed and the
+# clock tree's rule spacing is kept by obstruction strips (eco/held_nets.py,
+# eco/held_route.tcl), and copies their wires into this database
+# (eco/splice_wires.py). The clock tree's rules then stay on.
+if {[info exists ::env(METAL_ECO_HELD)] && $::env(METAL_ECO_HELD)} {
+  write_db $::env(RESULTS_DIR)/5_metal_grt.odb
+  write_def $::env(RESULTS_DIR)/5_metal_held_input.def
+  puts "METAL_ECO: edits and global route written for the held route"
+  exit
+}
+
 # As in the routed-database ECO stage, the clock tree's non-default rules are
 # taken off for the route and put back after it, so that the router's
 # die-wide check does not rip up the tree's stock wires. The new wires then

@@ -10,9 +10,11 @@ patience = 4
 # ----------------------------------------------------------------------------
 # Built files
 # ----------------------------------------------------------------------------
-# The flow folder can be moved with -D flow_work=build/NAME.
+# The flow folder can be moved with -D flow_work=build/NAME, and the built
+# views' folder with -D views_eco=build/NAME.
 [vars]
 flow_work = "build/flow"
+views_eco = "build/views_eco"
 
 [files]
 synth = "$flow_work/results/asap7/isiro_vse/patch_synth/1_2_yosys.v"
@@ -197,20 +199,20 @@ reason = "bit 1 alone marks SLVERR and DECERR, and EXOKAY cannot answer a read w
 # make -f flow/views.mk views-update copies these five into views/.
 [[rebuilt]]
 committed = "views/eco/isiro_vse.lef"
-built     = "build/views_eco/isiro_vse.lef"
+built     = "$views_eco/isiro_vse.lef"
 
 [[rebuilt]]
 committed = "views/eco/isiro_vse_SS_max.lib"
-built     = "build/views_eco/isiro_vse_SS_max.lib"
+built     = "$views_eco/isiro_vse_SS_max.lib"
 
 [[rebuilt]]
 committed = "views/eco/isiro_vse_SS_min.lib"
-built     = "build/views_eco/isiro_vse_SS_min.lib"
+built     = "$views_eco/isiro_vse_SS_min.lib"
 
 [[rebuilt]]
 committed = "views/eco/isiro_vse_FF_max.lib"
-built     = "build/views_eco/isiro_vse_FF_max.lib"
+built     = "$views_eco/isiro_vse_FF_max.lib"
 
 [[rebuilt]]
 committed = "views/eco/isiro_vse_FF_min.lib"
-built     = "build/views_eco/isiro_vse_FF_min.lib"
+built     = "$views_eco/isiro_vse_FF_min.lib"
