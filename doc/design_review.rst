@@ -212,7 +212,7 @@ the top-level testbench in design.json.
        4.5, specification sections 6 and 9.6).
      - model tests RejectedFlagTest, the patched bench's directed runs
        (eco/design.json) and the patched score pipeline case, in CI by make
-       eco-test and in the ECO's sign-off (run 20)
+       eco-test and in the ECO's sign-off (runs 20 and 21)
    * - DR-23
      - The own scan and spare checks cannot read an ECO. The chain tracers
        stop at a gate between two scan flops and skip spare flops, the
@@ -224,8 +224,8 @@ the top-level testbench in design.json.
        flop's chain link, which the shift, capture and floorplan checks of
        the ECO read. The reach is measured over the unused spares. The frozen
        design's runs of the checks are unchanged.
-     - scan shift and scan capture checks passing on the ECO database (run
-       20), and each of the three failing on a wrong or missing description.
+     - scan shift and scan capture checks passing on the ECO database (runs
+       20 and 21), and each of the three failing on a wrong or missing description.
        The floorplan check reads the ECO and finds the used cluster's reach
        over 15 um, listed in signoff/pending
    * - DR-24
@@ -237,7 +237,8 @@ the top-level testbench in design.json.
      - The ECO's configuration names its own description (eco/design.json),
        which lists the patched RTL, benches and cases in build/eco/source.
        files.synth is the synthesis of the patched RTL.
-     - rtl, equiv, bench and gatesim passing in the ECO's sign-off (run 20)
+     - rtl, equiv, bench and gatesim passing in the ECO's sign-off (runs 20
+       and 21)
    * - DR-25
      - A checksum of the whole GDS never repeats, because the GDS writer puts
        the time of writing into its date records, so it cannot show that a
@@ -246,8 +247,9 @@ the top-level testbench in design.json.
      - The base check compares the checksum of the final DEF and a digest of
        each GDS layer, which leaves the date records out, with a record of a
        clean build of release 1.1's commit (eco/release_1_1_layout.txt).
-     - base check passing on run 17's layout, which it was recorded from;
-       its second clean build, release 1.2's, has not been run
+     - base check passing on run 17's layout, which it was recorded from,
+       and on run 21's, the clean build of release 1.2 (the same DEF
+       checksum and 39 of 39 GDS layers equal)
    * - DR-26
      - The clock leaf nearest the spare flop can put the new port register
        outside the window that sign-off's clocks check holds port registers
@@ -258,5 +260,6 @@ the top-level testbench in design.json.
        near it, and the ECO stage reports its arrival against the port
        registers' mean and the port's hold before routing (specification
        section 9.6).
-     - sign-off clocks and output hold at FF in the ECO's sign-off (run 20),
+     - sign-off clocks and output hold at FF in the ECO's sign-off (runs 20
+       and 21),
        and the stage's report: +4.6 ps from the mean at SS, +2.7 ps at FF

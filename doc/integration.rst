@@ -647,7 +647,7 @@ cluster.
 Release 1.2 adds result bit 27, the rejected flag (interface section 4.5),
 to release 1.1 as a metal-only ECO (specification section 9.6). The GDS of
 release 1.2 differs from release 1.1's on 11 masks, M1 to M6 and V1 to V5
-(run 20, a comparison of the two GDS files layer by layer). M7, the base
+(runs 20 and 21, a comparison of the two GDS files layer by layer). M7, the base
 layers and the fill are unchanged. No cell was added, removed, moved or
 resized, and the ports, pins and outline are those of release 1.1, so the
 LEF of release 1.2 equals release 1.1's. The timing views of release 1.2 are
@@ -667,9 +667,9 @@ data without inversion, so the chain output keeps its polarity.
 
 Release 1.1 is signed off. The sign-off of run 16 passed every check that
 applies to an ASAP7 block, and run 17 repeated it from the release's own
-commit. Release 1.2 passed its own sign-off on a copy of run 17's database
-(run 20), but its single clean build has not been run and two of its own
-checks are open (the last two items below). The items below lie outside the
+commit. Release 1.2 passed its own sign-off in one clean build of its commit that
+rebuilt release 1.1 and signed off both (run 21), with two of its own
+checks open (the last two items below). The items below lie outside the
 sign-off or rest on estimates, and the chip must allow for them.
 
 - SRAM models. The kit's SRAM macros have typical-only Liberty views, so every
@@ -718,9 +718,12 @@ sign-off or rest on estimates, and the chip must allow for them.
   with the same rules off, and 11 pieces of two re-routed nets
   (``scan_enable_net_398`` on M3, ``u_beam_unit/net4111`` on M4) lie at the
   layers' own spacing beside clock wires, under the doubled spacing of the
-  tree's rule (run 20). The clock wires themselves are unchanged. A route
-  that gave the changed nets the rule kept the spacing but moved 72 nets that
-  the ECO did not change (run 19).
+  tree's rule (runs 20 and 21). The clock wires themselves are unchanged. A
+  route that gave the changed nets the rule kept the spacing but moved 72
+  nets that the ECO did not change (run 19). A route in a scratch design
+  with every other net held (``ECO_ROUTE = held``) kept the spacing and
+  every other wire, but left five M3 corner-spacing misses against held nets
+  (run 22), so it is not used.
 - Spare reach in release 1.2. Around the used cluster ``r8c7`` the north
   edge lies up to 22.4 um from the next unused spare of five types, against
   the 15 um of the spare grid (section 13).

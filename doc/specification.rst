@@ -679,8 +679,10 @@ there with the layers' own rules and the router's settings of release 1.1
 (eco/held_route.tcl), and their wires are copied item by item into the
 edited database, which keeps every other wire and every cell as it was
 (eco/splice_wires.py). The clock tree's rules stay on throughout. Release
-1.2 as signed off uses the first route; the second was run on a copy of the
-frozen database (run 22) and is not yet signed off in a clean build.
+1.2 as signed off uses the first route. The second, run on a copy of the
+frozen database (run 22), kept the rule's spacing and every other wire, but
+left five M3 corner-to-corner spacing misses against held nets, which the
+router does not check against special wires, so sign-off failed it.
 
 10 Targets and their checks
 ===========================
@@ -712,7 +714,7 @@ scan chains, four-state reset,         as specified             17 chains       
 outline and pins
 spare cells                            each type within 15 um,  87 clusters, 1.6%     own script (floorplan check) on the
                                        1% to 2% of cell area                          placed and final database
-release 1.2 ECO                        no cell added, removed,  6 spare cells, 16 nets ``signoff`` frozen and goals of its own
+release 1.2 ECO                        no cell added, removed,  6 spares, 16 nets     ``signoff`` frozen and goals of its own
                                        moved or resized, metal                        configuration, own GDS layer comparison
                                        and vias only                                  and base check
 ====================================== ======================== ===================== ==========================================

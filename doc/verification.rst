@@ -319,6 +319,14 @@ before on the frozen databases. Each failed on the ECO's connections made on
 a copy of the clock-tree database, without the description, with a wrong
 chain link and with one used spare left out.
 
+In run 21, the clean build of release 1.2's commit, the ECO's sign-off passed
+bench, coverage, mutants, gatesim, rtl and equiv on the patched sources, and
+the shift check (chain 11 with 598 flops) and the capture check (no mismatch)
+passed on its database. The held route's splice script (eco/splice_wires.py),
+which checks each copied wire and the placement, stopped with an error and
+wrote nothing when given a changed-net list with a net that does not exist
+and when given an input database whose placement differs (run 22).
+
 6 Known gaps
 ============
 

@@ -2,9 +2,9 @@
 .. 17_release_1_1_rebuild.rst: clean rebuild of release 1.1
 .. ============================================================================
 
-==========================================
+===========================================
 Run 17: release 1.1 rebuilt from its commit
-==========================================
+===========================================
 
 Run 17 is `make signoff NUM_CORES=8` in a clean clone of commit f659548,
 release 1.1, with an empty build folder, start to end and without any pull
