@@ -103,5 +103,13 @@ equal), fanout, SLVT share and stage balance passed. Two stay open, as in run
 0.024 um, beside TAPER clock wires), and the floorplan check the same spare
 reach (up to 22.4 um, for NOR2, near (157.6, 99.6)).
 
+With `--release` on the same build, each configuration in a run of its own::
+
+    SIGNOFF PASS isiro_vse: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    SIGNOFF PASS isiro_vse_eco: 30 passed; not applicable: lock, antenna, levels, faults
+
+The record check passed in both against the runs/signoff.csv that run 21
+wrote, which equals the committed one.
+
 The layout picture runs/eco_layout.png is drawn from this run's database, with
 the changed nets highlighted.

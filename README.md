@@ -31,9 +31,10 @@ netlist again. Synthesis gives 50,096 cells.
 
 ## Status
 
-Two releases are kept. Release 1.1 is signed off. Release 1.2 adds result
-bit 27, the rejected flag (interface section 4.5, design review DR-22), to
-release 1.1's layout as a metal-only ECO, and is not signed off yet.
+Two releases are kept, and both are signed off. Release 1.1 is the block as
+laid out. Release 1.2 adds result bit 27, the rejected flag (interface
+section 4.5, design review DR-22), to release 1.1's layout as a metal-only
+ECO. Release 1.2 leaves two of its own checks open (listed below).
 
 **Release 1.1** is the RTL, flow and views of commit f659548, with the
 sign-off record (runs/signoff.csv) of commit 34b88e8. It is built by
@@ -52,53 +53,64 @@ holds a rebuilt frozen layout to that record. The lock check does not apply
 in a clone, which has no locked limits beside it; the locked limits are
 copied into signoff/.
 
-**Release 1.2** is built by `make signoff` at its commit, which rebuilds
-release 1.1, checks it against the record, applies eco/rejected_flag.patch to
-a copy of the RTL, model, cases and benches, synthesizes the patched RTL,
-runs the metal-only ECO stage (eco/metal_eco.tcl) on release 1.1's final
-database, writes and reads back its views and signs it off with its own
-configuration (signoff/isiro_vse_eco.toml). The ECO connects six spare cells
-of one cluster near the port, routes only the 16 nets it changed and leaves
-every cell, the fill and M7 as they were. The GDS differs from release 1.1's
-on 11 masks, M1 to M6 and V1 to V5 (specification section 9.6, integration
-notes section 13).
+**Release 1.2** is commit beb44b6. It is built by `make signoff` at that
+commit, which rebuilds release 1.1, checks it against the record, applies
+eco/rejected_flag.patch to a copy of the RTL, model, cases and benches,
+synthesizes the patched RTL, runs the metal-only ECO stage
+(eco/metal_eco.tcl) on release 1.1's final database, writes and reads back
+its views and signs it off with its own configuration
+(signoff/isiro_vse_eco.toml). The ECO connects six spare cells of one
+cluster near the port, routes only the 16 nets it changed and leaves every
+cell, the fill and M7 as they were. The GDS differs from release 1.1's on 11
+masks, M1 to M6 and V1 to V5 (specification section 9.6, integration notes
+section 13).
 
-Its figures so far come from run 20 (runs/18_metal_eco.rst), the ECO stage
-of this release's commit on a copy of run 17's database, not from one clean
-build. Its sign-off with `--record` (runs/signoff.csv, rows isiro_vse_eco)
-ended
+Run 21 (runs/21_release_1_2.rst) is `make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--record` in a clean clone of beb44b6 with an empty build
+folder and HOME, start to end without a pull, in 4 h 16 min at up to
+22.9 GB. It rebuilt release 1.1 with run 17's final DEF (the base check
+passed) and signed off both configurations; the records it wrote equal
+runs/signoff.csv:
 
-    SIGNOFF PASS isiro_vse_eco: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS isiro_vse: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+    SIGNOFF PASS isiro_vse_eco: 29 passed; not applicable: lock, antenna, levels, faults, record
 
-with `frozen` applicable and passing (base layers, placement, ports, pins,
-pin order and outline unchanged) and the goals of no cell added, removed,
-moved or resized met. With `--release` it ended
+with `frozen` applicable and passing for the ECO (base layers, placement,
+ports, pins, pin order and outline unchanged) and the goals of no cell
+added, removed, moved or resized met. With `--release` on the same build:
 
-    SIGNOFF PASS isiro_vse_eco: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS isiro_vse: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    SIGNOFF PASS isiro_vse_eco: 30 passed; not applicable: lock, antenna, levels, faults
 
-The own checks on it passed
-(scan shift, scan capture, the GDS layer comparison, fanout, SLVT share,
-stage balance) but for the two listed below, and the base check passed on
-run 17's layout.
+(the record check passing against runs/signoff.csv; lock does not apply in
+a clone).
+
+The ECO's final DEF equals run 20's, so its figures are run 20's
+(runs/18_metal_eco.rst). The own checks on it passed (scan shift, scan
+capture, the GDS layer comparison, fanout, SLVT share, stage balance) but
+for the two listed below, and every own check of release 1.1 passed.
 
 Release 1.2 is open on these items:
 
-- The single clean `make signoff` of one commit that signs off both
-  configurations, with `--record` and `--release` for each, has not been
-  run.
 - Clock rule spacing (signoff/pending, ndr_spacing_eco). The ECO stage routes
   with the clock tree's rules off, as release 1.1's stage does, and 11 pieces
   of two re-routed nets lie at the layers' own spacing beside clock wires,
-  under the rule's double spacing (run 20). The clock wires and their marks
-  are unchanged. Giving the changed nets the rule for the route held the
-  spacing but moved 72 nets that the ECO had not changed (run 19).
+  under the rule's double spacing (runs 20 and 21). The clock wires and their
+  marks are unchanged. Giving the changed nets the rule for the route held
+  the spacing but moved 72 nets that the ECO had not changed (run 19). A
+  second route (`ECO_ROUTE=held`, in a scratch design with every other net
+  held as special wires and the rule's spacing kept by obstructions) held the
+  spacing and every other wire, but sign-off found five M3 corner-spacing
+  misses against held nets that the router did not check (run 22), so
+  release 1.2 keeps the first route.
 - Spare reach (signoff/pending, floorplan_eco). The used cluster leaves the
   north edge near the port up to 22.4 um from the next unused spare of five
   types, against the 15 um of specification section 9.5.
 
-CI (`.ci/run`, `make test`, which now runs `make eco-test` too) passed on
-commit 777b979 from a clean clone with an empty HOME in 21.9 minutes (20
-passed, 0 failed). The commits after it change documents and records only.
+CI (`.ci/run`, `make test`, which runs `make eco-test` too) passed on
+commit 92875f4 from a clean clone with an empty HOME in 31.1 minutes (20
+passed, 0 failed), while run 21 shared the machine. The commits after it
+change documents and records only.
 
 Changes in release 1.2:
 
@@ -112,6 +124,10 @@ Changes in release 1.2:
   read the ECO's description (scan shift, scan capture, floorplan), compare
   the GDS layer by layer, hold the new wires to the clock rule's spacing and
   hold a rebuilt frozen layout to its record.
+
+After release 1.2 (not part of it): the ECO stage's second route,
+`ECO_ROUTE=held` (eco/held_nets.py, eco/held_route.tcl, eco/splice_wires.py),
+which failed sign-off on corner spacing in run 22 and is not the default.
 
 Changes in release 1.1, since release 1.0 (commit b46ccb9):
 - Spare cells. 87 clusters of 13 LVT cells (inverters, a buffer, NAND2,
@@ -162,18 +178,19 @@ Release 1.1's measured results (run 16, repeated by run 17) are listed against t
 | Coverage | 90% of lines and branches | 99.2% and 98.5% | signoff coverage, in CI |
 
 Release 1.2's ECO is held to its own targets and to the same limits. The
-figures below are run 20's, on a copy of run 17's database.
+figures below are run 21's, the clean build of commit beb44b6, whose ECO
+database equals run 20's (the same final DEF).
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Cells added, removed, moved, resized | 0 | 0, 0, 0, 0 | run 20 sign-off, frozen and goals |
-| Layers changed | metal and vias only | M1 to M6 and V1 to V5 (11 masks); base layers, fill, M7 to M9 equal | run 20, own GDS comparison |
-| Nets routed | the changed nets only | 16 changed (6 new), 55,704 of 55,714 others with equal wires | run 20, ECO wire report |
-| Setup and hold | as release 1.1 | setup +13.1 ps at SS, +110.4 ps at TT, +159.5 ps at FF; hold +9.1 ps at FF; shift setup +5,363 ps | run 20 sign-off |
-| New flop's clock | within the port window | +4.6 ps from the result registers' mean at SS, +2.7 ps at FF (global route) | run 20, ECO stage |
-| Hold at FF on new paths | at least 6 ps | +22.1 ps functional, +20.0 ps shift, +49.5 ps at the port result_data[27] | run 20, flat timing (eco/metal_eco_timing.tcl) |
-| Clock rule spacing of new wires | at least the rule's | 0.018 um on M3 and 0.024 um on M4 against 0.036 and 0.048 um (open) | run 20, own check |
-| Spare reach | 15 um | 22.4 um near the used cluster (open) | run 20, own check |
+| Cells added, removed, moved, resized | 0 | 0, 0, 0, 0 | run 21 sign-off, frozen and goals |
+| Layers changed | metal and vias only | M1 to M6 and V1 to V5 (11 masks); base layers, fill, M7 to M9 equal | run 21, own GDS comparison |
+| Nets routed | the changed nets only | 16 changed (6 new), 55,704 of 55,714 others with equal wires | run 21, ECO wire report |
+| Setup and hold | as release 1.1 | setup +13.1 ps at SS, +110.4 ps at TT, +159.5 ps at FF; hold +9.1 ps at FF; shift setup +5,363 ps | run 21 sign-off |
+| New flop's clock | within the port window | +4.6 ps from the result registers' mean at SS, +2.7 ps at FF (global route) | run 21, ECO stage |
+| Hold at FF on new paths | at least 6 ps | +22.1 ps functional, +20.0 ps shift, +49.5 ps at the port result_data[27] | run 21, flat timing (eco/metal_eco_timing.tcl) |
+| Clock rule spacing of new wires | at least the rule's | 0.018 um on M3 and 0.024 um on M4 against 0.036 and 0.048 um (open) | run 21, own check |
+| Spare reach | 15 um | 22.4 um near the used cluster (open) | run 21, own check |
 | Mutants and coverage of the patched RTL | as release 1.1 | 93.3% (28 of 30), 90.0% of control; 99.2% and 98.5%; four hand mutants of bit 27 caught | signoff mutants, coverage |
 
 Closed: the specification, interface and review table; the reference model
@@ -210,7 +227,7 @@ Open, and known weaknesses (release 1.1; release 1.2's are listed above):
 - The views can be optimistic at a pin with a long input wire, because the
   chip's timing treats the pin's wire as a lumped load. The read-back fails
   above 7 ps, which is the bar the integration notes give the chip (section
-  5.2); run 16 and run 20 measured at most 4.9 ps.
+  5.2); runs 16, 20 and 21 measured at most 4.9 ps.
 - The block has one level, so flat timing across a hierarchy does not apply.
 - Timing, power and IR drop that involve the SRAMs rest on their typical-only
   Liberty views (timing with a 10% derate), and are estimates. The power check
@@ -232,7 +249,7 @@ Open, and known weaknesses (release 1.1; release 1.2's are listed above):
 | flow/ | OpenROAD-flow-scripts configuration, Tcl hooks, the routed-database ECO stage and the view writers |
 | scripts/ | the project's own checks (fanout, SLVT share, stage balance, floorplan and spares, supply, reset, overlap, mutant proofs, scan shift, scan capture, IR feed points) and reports (hold buffers, known risks, ECO wires) |
 | views/ | the committed LEF and the max and min Liberty views at SS and FF, written by `make views`, and in views/eco those of release 1.2 |
-| eco/ | release 1.2: the patch of the RTL, model, cases and benches, its design description, the metal-only ECO stage and its timing report, and the record of release 1.1's layout |
+| eco/ | release 1.2: the patch of the RTL, model, cases and benches, its design description, the metal-only ECO stage (with the held route's scratch design, route and splice) and its timing report, and the record of release 1.1's layout |
 | formal/ | the surviving mutants as exact RTL edits, and the miter and environment of their proofs |
 | signoff/ | sign-off configuration, the locked limits and the pending list |
 | runs/ | table of runs, a record of each run that decided something, signoff.csv |
@@ -260,11 +277,13 @@ and the ASAP7 platform of OpenROAD-flow-scripts.
 | `make eco-test` | release 1.2's patched copy: model tests, cases against the patched generator, `signoff run --only lock,design,bench` of signoff/isiro_vse_eco.toml |
 | `make signoff-eco` | release 1.2 on the final database of `make final`: patched copy and its synthesis, the metal-only ECO stage, views and read-back, the ECO's sign-off and own checks |
 | `make -f eco/eco.mk base-check` | the rebuilt frozen layout against eco/release_1_1_layout.txt |
+| `make -f eco/eco.mk metal-eco ECO_ROUTE=held` | the ECO stage with its second route (scratch design with every other net held, splice), a trial that failed sign-off on corner spacing (run 22); the default `ECO_ROUTE=rules_off` is release 1.2's |
 | `make cases` | regenerate tests/cases from the model |
 
 A full `make signoff` of release 1.1 from a clean checkout took 2 h 57 min
 at eight threads in run 17 (detailed routing about 90 min of it) and up to
-22.7 GB of memory. Release 1.2's part adds about an hour: synthesis of the
-patched RTL (5 min), the metal-only ECO stage (20 to 26 min, 22.1 GB in runs
-18 to 20), its views and read-back (about 15 min), its sign-off (about
-11 min) and its own checks.
+22.7 GB of memory. Release 1.2's whole `make signoff` took 4 h 16 min and up
+to 22.9 GB in run 21, with other jobs on the machine for part of it; its
+ECO part is about an hour: synthesis of the patched RTL (5 min), the
+metal-only ECO stage (21 min, 22.4 GB in run 21), its views and read-back
+(about 15 min), its sign-off (about 15 min) and its own checks.
