@@ -68,38 +68,36 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" \
        FLOW_VARIANT=metal_eco
 
-# ECO_ROUTE = rules_off routes the changed nets in the ECO database with the
-# clock tree's rules taken off for the route, as release 1.1's stage does
-# (release 1.2 as signed off). ECO_ROUTE = held routes them in a scratch
-# design with every other net held fixed and the rule spacing kept by
-# obstruction strips, and copies their wires back.
-ECO_ROUTE ?= rules_off
-HELD = HELD_DEF_IN=$(METAL_RESULTS)/5_metal_held_input.def HELD_DEF_OUT=$(METAL_RESULTS)/5_metal_held.def \
-       HELD_CHANGED=$(METAL_RESULTS)/5_metal_changed.txt HELD_ROUTED=$(METAL_RESULTS)/5_metal_held_routed.odb
-SPLICE = SPLICE_MAIN=$(METAL_RESULTS)/5_metal_grt.odb SPLICE_SCRATCH=$(METAL_RESULTS)/5_metal_held_routed.odb \
-         SPLICE_INPUT=$(METAL_RESULTS)/5_metal_input.odb SPLICE_CHANGED=$(METAL_RESULTS)/5_metal_changed.txt \
-         SPLICE_OUT=$(METAL_RESULTS)/6_1_fill.odb
+# The edits and global route, then obstruction strips that hold the clock
+# tree's rule spacing near the changed nets, then the detailed route. A strip
+# that the router's check finds in a marker is taken out, and the check is
+# repeated until no marker names a strip.
+STRIPS = STRIPS_IN=$(METAL_RESULTS)/5_metal_grt.odb STRIPS_OUT=$(METAL_RESULTS)/5_metal_strips.odb \
+         STRIPS_CHANGED=$(METAL_RESULTS)/5_metal_changed.txt
 
 .PHONY: metal-eco metal-eco-report
 metal-eco:
 	rm -rf $(METAL_RESULTS) $(METAL_REPORTS) $(METAL_LOGS)
 	mkdir -p $(METAL_RESULTS) $(METAL_REPORTS) $(METAL_LOGS)
 	for suffix in odb sdc spef; do cp $(FROZEN_RESULTS)/6_final.$$suffix $(METAL_RESULTS)/5_metal_input.$$suffix || exit 1; done
-ifeq ($(ECO_ROUTE),rules_off)
 	$(ORFS) RUN_SCRIPT=$(ECO_DIR)metal_eco.tcl RUN_LOG_NAME_STEM=5_metal_eco run
-else ifeq ($(ECO_ROUTE),held)
-	$(ORFS) METAL_ECO_HELD=1 RUN_SCRIPT=$(ECO_DIR)metal_eco.tcl RUN_LOG_NAME_STEM=5_metal_eco run
-	grep -q "METAL_ECO: edits and global route written" $(METAL_LOGS)/5_metal_eco.log
-	$(HELD) $(ORFS) RUN_SCRIPT=$(ECO_DIR)held_nets.py RUN_LOG_NAME_STEM=5_metal_held_nets run
-	grep -q "^HELD_NETS: .* written" $(METAL_LOGS)/5_metal_held_nets.log
-	$(HELD) $(ORFS) RUN_SCRIPT=$(ECO_DIR)held_route.tcl RUN_LOG_NAME_STEM=5_metal_held_route run
-	grep -q "^HELD_ROUTE: routed with 0 violations" $(METAL_LOGS)/5_metal_held_route.log
-	$(SPLICE) $(ORFS) RUN_SCRIPT=$(ECO_DIR)splice_wires.py RUN_LOG_NAME_STEM=5_metal_splice run
-	grep -q "^SPLICE: .* written" $(METAL_LOGS)/5_metal_splice.log
-	cp $(METAL_RESULTS)/5_metal_input.sdc $(METAL_RESULTS)/6_1_fill.sdc
-else
-	$(error ECO_ROUTE is rules_off or held, not $(ECO_ROUTE))
-endif
+	grep -q "^METAL_ECO: edits and global route written" $(METAL_LOGS)/5_metal_eco.log
+	$(STRIPS) $(ORFS) RUN_SCRIPT=$(ECO_DIR)rule_strips.py RUN_LOG_NAME_STEM=5_metal_strips run
+	grep -q "^RULE_STRIPS: .* written" $(METAL_LOGS)/5_metal_strips.log
+	for round in 1 2 3; do \
+	  $(STRIPS) STRIPS_RPT=$(METAL_REPORTS)/5_metal_strips_$$round.rpt \
+	    $(ORFS) RUN_SCRIPT=$(ECO_DIR)strip_check.tcl RUN_LOG_NAME_STEM=5_metal_strip_check_$$round run || exit 1; \
+	  grep -q "^STRIP_CHECK: .* checked" $(METAL_LOGS)/5_metal_strip_check_$$round.log || exit 1; \
+	  STRIPS_OUT=$(METAL_RESULTS)/5_metal_strips.odb STRIPS_MARKERS=$(METAL_REPORTS)/5_metal_strips_$$round.rpt \
+	    $(ORFS) RUN_SCRIPT=$(ECO_DIR)rule_strips.py RUN_LOG_NAME_STEM=5_metal_strip_prune_$$round run || exit 1; \
+	  grep -q "^RULE_STRIPS: .* written" $(METAL_LOGS)/5_metal_strip_prune_$$round.log || exit 1; \
+	  if grep -q "^RULE_STRIPS: [0-9]* markers, 0 with a strip" $(METAL_LOGS)/5_metal_strip_prune_$$round.log; then \
+	    touch $(METAL_RESULTS)/5_metal_strips.clean; break; \
+	  fi; \
+	done
+	test -f $(METAL_RESULTS)/5_metal_strips.clean
+	$(ORFS) RUN_SCRIPT=$(ECO_DIR)metal_route.tcl RUN_LOG_NAME_STEM=5_metal_route run
+	grep -q "^METAL_ROUTE: routed with 0 violations" $(METAL_LOGS)/5_metal_route.log
 	test -s $(METAL_RESULTS)/6_1_fill.odb
 	cp $(METAL_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/6_final.sdc
 	$(ORFS) do-6_report do-gds
@@ -194,6 +192,18 @@ check-ndr-spacing-eco:
 	$(CHECK) ndr_spacing_eco openroad -no_init -no_splash -threads 4 -exit -python \
 	  $(PROJECT_ROOT)/scripts/check_ndr_spacing.py $(METAL_DB) $(METAL_RESULTS)/5_metal_changed.txt \
 	  --start $(FROZEN_RESULTS)/6_final.odb
+
+# Every clock wire of release 1.1 against its rule's spacing. Release 1.1 is
+# frozen and its approaches are known, so the target passes once the table is
+# written (survey exit 1) and fails only when the survey cannot run (exit 2).
+FROZEN_REPORTS = $(FLOW_WORK)/reports/asap7/isiro_vse/eco
+
+.PHONY: clock-rule-report
+clock-rule-report:
+	mkdir -p $(FROZEN_REPORTS)
+	openroad -no_init -no_splash -threads 4 -exit -python $(PROJECT_ROOT)/scripts/check_ndr_spacing.py \
+	  $(FROZEN_RESULTS)/6_final.odb --survey > $(FROZEN_REPORTS)/clock_rule.txt; \
+	  status=$$?; cat $(FROZEN_REPORTS)/clock_rule.txt; test $$status -le 1
 
 # Only the signal layers' metal and vias may differ from release 1.1's GDS
 SIGNAL_LAYERS = M1,M2,M3,M4,M5,M6,M7,V1,V2,V3,V4,V5,V6

@@ -474,63 +474,4 @@ global_route -end_incremental
 orfs_write_db $::env(RESULTS_DIR)/5_metal_grt.odb
 estimate_parasitics -global_routing
 report_new_logic "global route"
-
-# With METAL_ECO_HELD = 1 the stage ends here: eco/eco.mk routes the changed
-# nets in a scratch design in which every other net is held fixed and the
-# clock tree's rule spacing is kept by obstruction strips (eco/held_nets.py,
-# eco/held_route.tcl), and copies their wires into this database
-# (eco/splice_wires.py). The clock tree's rules then stay on.
-if {[info exists ::env(METAL_ECO_HELD)] && $::env(METAL_ECO_HELD)} {
-  write_db $::env(RESULTS_DIR)/5_metal_grt.odb
-  write_def $::env(RESULTS_DIR)/5_metal_held_input.def
-  puts "METAL_ECO: edits and global route written for the held route"
-  exit
-}
-
-# As in the routed-database ECO stage, the clock tree's non-default rules are
-# taken off for the route and put back after it, so that the router's
-# die-wide check does not rip up the tree's stock wires. The new wires then
-# keep only the layers' own spacing from clock wires, which
-# scripts/check_ndr_spacing.py measures after the stage. Giving the changed
-# nets the tree's rule for the route kept that spacing, but moved the wires
-# of 72 nets that the stage had not changed (run 19).
-set rule_nets {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL"} {
-    lappend rule_nets [list $net $rule]
-    $net setNonDefaultRule NULL
-  }
-}
-puts "METAL_ECO: non-default rules taken off [llength $rule_nets] nets for the route"
-
-set route_args ""
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-append route_args " -verbose 1"
-detailed_route -output_drc $::env(REPORTS_DIR)/5_metal_drc.rpt -drc_report_iter_step 1 {*}$route_args
-
-set violations [detailed_route_num_drvs]
-if {$violations > 0} {
-  fail "detailed routing left $violations violations"
-}
-if {![design_is_routed]} {
-  fail "the design has unrouted nets"
-}
-foreach entry $rule_nets {
-  lassign $entry net rule
-  $net setNonDefaultRule $rule
-}
-
-if {[placement_state] ne $placement_before} {
-  fail "routing changed the placement"
-}
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/5_metal_input.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-puts "METAL_ECO: routed, [llength $changed] nets changed"
+puts "METAL_ECO: edits and global route written"
