@@ -625,8 +625,14 @@ else:
             if not any(a <= x <= c and b <= y <= d for a, b, c, d in keepouts):
                 samples.append((x / um, y / um))
     print(f"  {len(samples)} samples of the free core, {SAMPLE_STEP_UM} um apart")
+
+    # The reach limit holds for the grid as placed. After an ECO the reach of
+    # the unused spares is reported with the clusters used, not failed.
+    used_clusters = sorted({SPARE_NAME.match(name).group(1) for name in used_spares if SPARE_NAME.match(name)})
     if eco:
-        print(f"  reach of the {len(spares) - len(used_spares)} unused spares")
+        print(f"  reach of the {len(spares) - len(used_spares)} unused spares, clusters used: "
+              f"{', '.join(used_clusters)}")
+    beyond = []
     for kind in SPARE_MIX:
         if kind == "tielo":
             continue
@@ -644,8 +650,21 @@ else:
         print(f"  {kind:6s} farthest point {worst:5.1f} um")
         if misses:
             distance, x, y = max(misses)
-            fail(f"{len(misses)} free points lie beyond {SPARE_REACH_UM} um of a {kind} spare, "
-                 f"the farthest {distance:.1f} um at ({x:.1f}, {y:.1f})")
+            message = (f"{len(misses)} free points lie beyond {SPARE_REACH_UM} um of a {kind} spare, "
+                       f"the farthest {distance:.1f} um at ({x:.1f}, {y:.1f})")
+            if eco:
+                beyond.append((distance, x, y, kind))
+                print(f"  reported: {message}")
+            else:
+                fail(message)
+    if beyond:
+        distance, x, y, kind = max(beyond)
+        kinds = ", ".join(kind for distance, x, y, kind in beyond)
+        print(f"  reach after the ECO: {distance:.1f} um at ({x:.1f}, {y:.1f}) for {kind}, beyond "
+              f"{SPARE_REACH_UM} um for {kinds}, with clusters {', '.join(used_clusters)} used")
+    elif eco:
+        print(f"  reach after the ECO: within {SPARE_REACH_UM} um for every type, with clusters "
+              f"{', '.join(used_clusters)} used")
 
 if failures:
     print(f"{len(failures)} failures")
