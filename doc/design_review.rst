@@ -17,7 +17,8 @@ to two stages (specification section 7) was reviewed before its RTL was
 committed, by a reviewer given only the requirements and the changed section,
 which added DR-14 to DR-21. A review of the interface of release 1.1 found
 DR-22, whose fix is release 1.2, and a review of the plan for that release
-as a metal-only ECO found DR-23 to DR-26. The table below gives each finding with its
+as a metal-only ECO found DR-23 to DR-26. The ECO's floorplan check in runs
+20 and 21 found DR-27, and its spacing check DR-28. The table below gives each finding with its
 severity, the fix now in the specification, and the test or run that covers
 it. A run named as a bench run is a plusargs entry of
 the top-level testbench in design.json.
@@ -226,8 +227,8 @@ the top-level testbench in design.json.
        design's runs of the checks are unchanged.
      - scan shift and scan capture checks passing on the ECO database (runs
        20 and 21), and each of the three failing on a wrong or missing description.
-       The floorplan check reads the ECO and finds the used cluster's reach
-       over 15 um, listed in signoff/pending
+       The floorplan check reads the ECO and reports the used cluster's
+       reach (DR-27)
    * - DR-24
      - Sign-off's bench, coverage, mutants, gatesim and rtl checks read the
        Verilog and bench of the design description, not files.synth. With
@@ -263,3 +264,37 @@ the top-level testbench in design.json.
      - sign-off clocks and output hold at FF in the ECO's sign-off (runs 20
        and 21),
        and the stage's report: +4.6 ps from the mean at SS, +2.7 ps at FF
+   * - DR-27
+     - Release 1.2 uses the buffer, NOR2, AOI22, OAI22 and flop of cluster
+       r8c7, so the north edge near (157.6, 99.6) lies up to 22.4 um from
+       the next unused spare of those types, against the 15 um of the spare
+       grid, and the ECO's floorplan check failed on it (runs 20 and 21). A
+       metal-only ECO cannot place spares, so no metal fix can meet the
+       limit.
+     - remark
+     - The 15 um holds for the spare grid as placed. After a metal-only ECO
+       the reach of the unused spares is a reported figure, given with the
+       clusters used, for planning the next fix (specification section
+       9.5). The ECO's floorplan check keeps every other spare item.
+     - floorplan check of the ECO (make -f eco/eco.mk check-floorplan-eco)
+       passing on run 21's ECO database with the reach reported (22.4 um
+       near (157.6, 99.6), cluster r8c7), and failing on a description that
+       names an unused spare or leaves out a used one. The frozen database's
+       run is unchanged and still holds 15 um
+   * - DR-28
+     - The ECO's route takes the clock tree's rules off, as release 1.1's
+       stage does, and leaves 11 pieces of two changed nets at the layers'
+       own spacing beside clock wires whose rule doubles it (runs 20 and
+       21). The rule on the changed nets moved 72 unedited nets (run 19),
+       and a scratch design with every other net held left corner-spacing
+       misses that the router does not check against special wires (run 22).
+     - medium
+     - The changed nets are routed in the edited database beside temporary
+       obstruction strips at the rule's spacing, which the router's own
+       check clears before the route, and the strips are removed after it
+       (specification section 9.6).
+     - spacing check of the ECO (ndr_spacing_eco) passing on run 23 with
+       the closest approach 0.054 um on M3 and the 274 clock wires equal,
+       the wire comparison with no unedited net changed, and the ECO's
+       sign-off routing and drc passing (run 23); the check failed on
+       release 1.2's database (11 pieces, runs 20 and 21)

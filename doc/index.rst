@@ -22,4 +22,6 @@ Document                                            Contents
 `Design review <design_review.rst>`_                faults found in the plan, their fixes and the tests that
                                                     cover them
 `Verification <verification.rst>`_                  model, cases, testbench runs, mutants and known gaps
+`Release notes <release_notes.rst>`_                releases, their builds, sign-off runs, measured results
+                                                    and open items
 =================================================== ===============================================================

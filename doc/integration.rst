@@ -263,6 +263,44 @@ After a later ring reset alone, ``CONTROL.ENABLE`` must be written again. A
 core reset alone keeps the table. The effect of each reset is given in the
 interface specification, section 7.
 
+4.4 Clock tree spacing rule
+---------------------------
+
+The root net and upper levels of each clock tree, 274 nets, carry a
+non-default rule that keeps each layer's width and doubles its spacing
+(specification section 9.4). The rule is stored with the nets in the
+database and the DEF, so a router that later edits them, in the block or in
+the chip, holds their wires to it. Release 1.1's wires do not keep it
+everywhere. The table below gives the approaches under the rule's spacing in
+run 21's rebuild of release 1.1's final database, whose DEF equals release
+1.1's by the base check, as measured by ``make -f eco/eco.mk
+clock-rule-report``. An approach is one clock wire shape closer than the
+rule's spacing to one object, which is a supply net's rails and vias, a cell
+pin, a cell's obstructions or another net's wires. Gaps are measured edge to
+edge, and corner to corner along the diagonal.
+
+=========================================== ===== ===== ===== ===== ============
+Object beside the clock wire                M1    M2    M3    All   Closest (um)
+=========================================== ===== ===== ===== ===== ============
+VDD and VSS rails and their vias            400   871   0     1,271 0.0250
+VDD via stack patch                         0     0     1     1     0.0358
+obstructions of the driving clock gate      32    0     0     32    0.0193
+obstructions of the driving clock buffer    28    0     0     28    0.0280
+obstructions of three flops and an OA222    1     3     0     4     0.0180
+open output pin of a spare flop             1     0     0     1     0.0350
+signal wires                                0     205   0     205   0.0180
+clock wires without the rule                0     25    0     25    0.0180
+all                                         462   1,104 1     1,567 0.0180
+=========================================== ===== ===== ===== ===== ============
+
+The approaches lie on 249 of the 274 nets, none on M4 to M7, and no two nets
+with the rule come closer than its spacing. Every approach keeps the layer's
+own spacing (0.018 um on M1 to M3), and the extracted parasitics and every
+timing figure of the block include these wires as they are. A router that reads the rule reports them as violations,
+as the block's own router did on an earlier database of the same flow (run
+15, 452 markers beside VDD, VSS and clock gates). Release 1.2 changes none
+of the clock wires, and section 14 gives the approaches of its changed nets.
+
 5 Port timing
 =============
 
@@ -647,7 +685,7 @@ cluster.
 Release 1.2 adds result bit 27, the rejected flag (interface section 4.5),
 to release 1.1 as a metal-only ECO (specification section 9.6). The GDS of
 release 1.2 differs from release 1.1's on 11 masks, M1 to M6 and V1 to V5
-(runs 20 and 21, a comparison of the two GDS files layer by layer). M7, the base
+(runs 20, 21 and 23, a comparison of the two GDS files layer by layer). M7, the base
 layers and the fill are unchanged. No cell was added, removed, moved or
 resized, and the ports, pins and outline are those of release 1.1, so the
 LEF of release 1.2 equals release 1.1's. The timing views of release 1.2 are
@@ -658,9 +696,11 @@ The ECO used six cells of cluster ``r8c7`` near the port. The other 1,125
 spares stay as section 12 describes them. Near the used cluster, the north
 edge around (157.6, 99.6) now lies up to 22.4 um from the next unused buffer,
 NOR2, AOI22, OAI22 and flop, against 15 um elsewhere, so a later fix there
-takes a longer wire. The new flop lies on chain 11, which holds 598 flops in
-release 1.2 (section 9), after ``result_data[26]``, and it passes the scan
-data without inversion, so the chain output keeps its polarity.
+takes a longer wire. After a metal ECO this reach is a reported figure for
+planning the next fix, not a limit (specification section 9.5). The new flop
+lies on chain 11, which holds 598 flops in release 1.2 (section 9), after
+``result_data[26]``, and it passes the scan data without inversion, so the
+chain output keeps its polarity.
 
 14 Items not signed off
 =======================
@@ -669,8 +709,11 @@ Release 1.1 is signed off. The sign-off of run 16 passed every check that
 applies to an ASAP7 block, and run 17 repeated it from the release's own
 commit. Release 1.2 passed its own sign-off in one clean build of its commit that
 rebuilt release 1.1 and signed off both (run 21), with two of its own
-checks open (the last two items below). The items below lie outside the
-sign-off or rest on estimates, and the chip must allow for them.
+checks open (clock rule spacing and spare reach). Release 1.2.1 closes both,
+and its ECO passed sign-off and every own check on a copy of run 21's
+folder (run 23), but the clean build of its commit has not been run. The items below
+lie outside the sign-off or rest on estimates, and the chip must allow for
+them.
 
 - SRAM models. The kit's SRAM macros have typical-only Liberty views, so every
   figure that rests on them is an estimate. These are the timing of the paths
@@ -709,21 +752,21 @@ sign-off or rest on estimates, and the chip must allow for them.
   pattern set and no fault coverage. The chip's test flow must generate them
   from the netlist and the chain order of section 9.
 - Clock nets after the ECO stage. The stage takes the clock tree's
-  non-default rules off for its route and puts them back after, and the 273
+  non-default rules off for its route and puts them back after, and the 274
   clock nets that carry a rule keep their paths but are marked TAPER. The
   rules only double the spacing, so the shapes are those of the tree's
   route, but a router that edits these nets later reads them as default-rule
   wires.
-- Clock rule spacing in release 1.2. The ECO stage routes its changed nets
-  with the same rules off, and 11 pieces of two re-routed nets
+- Clock rule spacing in release 1.1. The tree's wires come closer than
+  their rule's spacing to rails, cell obstructions and other nets, 1,567
+  approaches on 249 of the 274 nets, all on M1 to M3 and none closer than
+  the layers' own spacing (section 4.4).
+- Clock rule spacing of the ECO. Release 1.2 routed its changed nets with
+  the same rules off, and 11 pieces of two re-routed nets
   (``scan_enable_net_398`` on M3, ``u_beam_unit/net4111`` on M4) lie at the
   layers' own spacing beside clock wires, under the doubled spacing of the
-  tree's rule (runs 20 and 21). The clock wires themselves are unchanged. A
-  route that gave the changed nets the rule kept the spacing but moved 72
-  nets that the ECO did not change (run 19). A route in a scratch design
-  with every other net held (``ECO_ROUTE = held``) kept the spacing and
-  every other wire, but left five M3 corner-spacing misses against held nets
-  (run 22), so it is not used.
-- Spare reach in release 1.2. Around the used cluster ``r8c7`` the north
-  edge lies up to 22.4 um from the next unused spare of five types, against
-  the 15 um of the spare grid (section 13).
+  tree's rule (runs 20 and 21). Release 1.2.1 routes them beside temporary
+  obstruction strips that hold the rule's spacing (specification section
+  9.6). In run 23 no changed wire came closer than 0.054 um to a ruled clock
+  wire on M3, and the clock wires and every unedited net's wires were
+  unchanged.

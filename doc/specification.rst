@@ -560,6 +560,37 @@ adds 50 fF. A leaf shared by 25 flops and one macro reaches about 63 ps of
 slew at TT, and a mirrored pair on one leaf about 98 ps, against the 60 ps
 limit.
 
+The upper levels of each tree carry a non-default rule. It comes from the
+tree builder's stock setting (``-apply_ndr half``, the default of the
+installed OpenROAD's ``clock_tree_synthesis``), which the flow leaves as it
+is. The builder makes one rule for each of the 135 clock roots (``clk``, the
+register tree ``clk_regs``, ``ring_clk`` and the 132 clock gates), named
+``CTS_NDR_0`` to ``CTS_NDR_134``, all with the same values. Each root net
+and the first buffered level (``clknet_0_*``) of its tree carry it, and so
+do the two delay-buffer nets of ``clk`` and the two second-level nets of
+``clk_regs``, 274 nets in all. The leaf nets that reach the flops and the
+nets of the SRAM leaf buffers carry none. The rule keeps each layer's width
+and doubles its spacing, as listed below.
+
+=========== ============ ============== ====================
+Layers      Width (um)   Spacing (um)   Layer spacing (um)
+=========== ============ ============== ====================
+M1 to M3    0.018        0.036          0.018
+M4, M5      0.024        0.048          0.024
+M6, M7      0.032        0.064          0.032
+M8, M9      0.040        0.080          0.040
+=========== ============ ============== ====================
+
+The wider spacing lowers the coupling of the long upper-level nets, which
+switch every cycle, to their neighbours, so that crosstalk moves the clock
+arrival less. Release 1.1's wires do not keep it everywhere. The survey of
+every clock wire against its rule (``scripts/check_ndr_spacing.py
+--survey``, ``make -f eco/eco.mk clock-rule-report``) finds approaches
+beside rails, cell obstructions and other nets on M1 to M3, none closer than
+the layer spacing. The integration notes (section 4.4) give the figures.
+Every extracted parasitic and timing figure of the block comes from the
+wires as they are.
+
 9.5 Spare cells
 ---------------
 
@@ -591,8 +622,9 @@ off the clock tree, so they take no clock power and add no sink that the tree
 would balance. A fix joins a flop's clock to the nearest leaf net of the tree.
 The spares and their tie nets are ``dont_touch`` and lie on no scan chain.
 
-Every point of the free core lies within 15 um (Manhattan) of each spare type.
-The distance D follows from the wire that a fix adds, about 2D from the fix
+In the grid as placed, every point of the free core lies within 15 um
+(Manhattan) of each spare type, and the floorplan check fails a placed or
+final database that misses it. The distance D follows from the wire that a fix adds, about 2D from the fix
 point to the spare and on, at SS with the platform's wire RC (32.3 ohm/um,
 0.173 fF/um) and a 2 fF load pin.
 
@@ -615,6 +647,28 @@ The spare flop is a plain ``DFFHQNx2``, so a flop that a fix puts to use
 joins its scan chain through a mux built from the cluster's gates. The spares
 of the next all-layer build are scan flops (``SDFHx1``), so that a later ECO
 flop joins a chain without a mux.
+
+A metal-only ECO uses spares and cannot place new ones, so it lengthens the
+reach around the clusters it uses. After such an ECO the reach of the unused
+spares is a reported figure, given with the clusters used, for planning the
+next fix, and the 15 um is not applied. The floorplan check of an ECO
+database reads the ECO's description and still fails when a spare is used
+that the description does not name, when a named spare is not in use, and
+when an unused spare is not tied, has a load or is not ``dont_touch``.
+Sign-off's frozen check holds every cell to its place. The reach after
+release 1.2's ECO, which uses cluster ``r8c7``, is listed below for the five
+types that exceed 15 um there (runs 20 and 21). Every other type stays
+within 14.5 um.
+
+============== ============= ===================
+Type           Reach (um)    Farthest point (um)
+============== ============= ===================
+NOR2           22.4          (157.6, 99.6)
+OAI22          22.1          (156.6, 99.6)
+flop           22.0          (157.6, 99.6)
+buffer         21.9          (157.6, 99.6)
+AOI22          21.8          (156.6, 99.6)
+============== ============= ===================
 
 9.6 Metal-only ECO of release 1.2
 ---------------------------------
@@ -649,7 +703,9 @@ former tie cell stays in place on a net of its own with no load, because
 sign-off's netlist comparison counts a cell with no connection as removed. Each input net is the copy of its signal,
 through the tree's buffers and inverters, whose nearest load lies closest to
 the gate. The farthest is ``beam_clear``, whose nearest load lies 18.0 um
-from the select.
+from the select. With these cells used, the north edge near the cluster lies
+up to 22.4 um from the next unused spare of five types, which section 9.5
+reports as the reach after the ECO.
 
 A register that drives a port must be clocked near the mean arrival of the
 port's registers (section 3), so the flop takes the clock leaf that already
@@ -658,31 +714,37 @@ flop joins chain 11 behind ``result_data[26]``, and ``result_data[25]`` takes
 its scan input from the flop. The chain keeps its length plus one and its
 polarity, because the new flop does not invert.
 
-Only the changed nets lose their wires, and the router stage of release 1.1
-routes them with the clock tree's non-default rules taken off and restored
-after. The clock nets' wires and marks are then compared with the frozen
-database's, and the changed nets' wires are measured against the rule's
-spacing from every clock wire that carries the rule. The rule doubles the
-layers' spacing (0.036 um on M1 to M3, 0.048 um on M4 and M5, 0.064 um on M6
-and M7). The ECO changes 16 nets, of which 6 are new, and the GDS differs
-from release 1.1's on M1 to M6 and V1 to V5.
+Only the changed nets lose their wires. Beside every shape of a clock net
+that carries the tree's rule within 2 um of a changed net's route guide, a
+ring of routing obstructions 0.004 um wide is drawn at the layer's spacing
+plus 0.008 um from the shape (eco/rule_strips.py). A wire kept at the
+layer's own spacing from such a strip lies at least the rule's spacing from
+the clock wire, and no wire fits between strip and clock wire. A strip is cut
+back where it would come within 0.040 um (M1 to M3) or 0.080 um (M4 to M7)
+of any other shape. The router's own check is then run over the strips
+(eco/strip_check.tcl), every strip named in a marker is taken out, because
+the router would otherwise repair the clock wire beside it, and the check is
+repeated until no marker names a strip. The changed nets are then routed in
+the edited database with the router settings of release 1.1's stage and the
+clock tree's rules taken off, as that stage takes them off, and the strips
+are removed and the rules restored after the route (eco/metal_route.tcl).
+Every neighbour of a changed net is thus a routed net that the router checks
+by every layer rule.
 
-That route leaves wires of the changed nets at the layers' own spacing
-beside clock wires (section 14 of the integration notes). The stage
-therefore has a second route, chosen by ``ECO_ROUTE = held`` in
-eco/eco.mk: the edited database is written as DEF and read into a scratch
-design in which every other net is a special net whose wire shapes are
-special wires, so that the router cannot move it, and each shape of a net
-with the tree's rule has obstruction strips beside it as wide as the rule's
-spacing less the layer's own (eco/held_nets.py). The changed nets are routed
-there with the layers' own rules and the router's settings of release 1.1
-(eco/held_route.tcl), and their wires are copied item by item into the
-edited database, which keeps every other wire and every cell as it was
-(eco/splice_wires.py). The clock tree's rules stay on throughout. Release
-1.2 as signed off uses the first route. The second, run on a copy of the
-frozen database (run 22), kept the rule's spacing and every other wire, but
-left five M3 corner-to-corner spacing misses against held nets, which the
-router does not check against special wires, so sign-off failed it.
+The clock nets' wires and marks are then compared with the frozen
+database's, and the changed nets' wires are measured against the rule's
+spacing from every clock wire that carries the rule, which doubles the
+layers' spacing (section 9.4). The ECO changes 16 nets, of which 6 are new,
+and the GDS differs from release 1.1's on M1 to M6 and V1 to V5.
+
+Release 1.2 routed the changed nets with the rules off and no strips, which
+left 11 wire pieces at the layers' own spacing beside clock wires (runs 20
+and 21). Two other routes were tried and are no longer part of the stage:
+the rule on the changed nets, which moved 72 unedited nets (run 19), and a
+scratch design with every other net held as special wires, which left five
+M3 corner-spacing misses that the router does not check against special
+wires (run 22, commit 92875f4). The strip route of release 1.2.1 keeps the
+rule's spacing with every other wire unchanged (run 23).
 
 10 Targets and their checks
 ===========================

@@ -248,6 +248,14 @@ report_risks.tcl           a database name that does not exist, a copy with the 
                            register pattern changed to one that matches nothing, a
                            corrupt SPEF, and the unrouted database of the clock tree
                            stage (each exit 2, "cannot run")
+check_ndr_spacing.py       release 1.2's changed nets, a real miss (11 approaches), and a
+                           start database without rules, a copy of release 1.1's final
+                           database with the rules taken off its 274 nets (exit 2). The
+                           survey failed on a missing database, a file that is not a
+                           database and that copy (each exit 2, "cannot run"), and on a
+                           constructed database with one ruled M2 clock wire 0.018 um
+                           from a VSS rail and 0.027 um from a signal wire (2
+                           approaches, exit 1). With both moved to 0.036 um it passed
 ========================== ================================================================
 
 The fanout, SLVT share, stage balance, floorplan and scan shift scripts also
@@ -270,6 +278,16 @@ final databases of runs 12 and 16 it compared 79,144 chain bits, 3,360 port
 bits and 593,152 SRAM bits over 8 states with no mismatch, and the captures
 changed 28,953 bits. Its seed is fixed, so both runs drew the same states. report_risks.tcl is a report
 for the specification's section 12, not a check with a limit.
+
+The survey mode of check_ndr_spacing.py (``--survey``) measures every wire
+of the clock nets that carry a rule against every other metal shape:
+supply wires and vias, cell and port pins, cell obstructions and the wires
+of other nets. ``make -f eco/eco.mk clock-rule-report`` runs it on release
+1.1's final database and writes the table to
+build/flow/reports/asap7/isiro_vse/eco/clock_rule.txt. Release 1.1 is frozen
+and its approaches are known (integration notes section 4.4), so the target
+passes once the table is written and fails only when the survey cannot run.
+It is not part of checks-eco.
 
 5 Release 1.2
 =============
@@ -319,13 +337,28 @@ before on the frozen databases. Each failed on the ECO's connections made on
 a copy of the clock-tree database, without the description, with a wrong
 chain link and with one used spare left out.
 
+After a metal ECO the floorplan check reports the reach of the unused
+spares with the clusters used and does not fail on it (specification section
+9.5, DR-27). On run 21's ECO database it passes and reports 22.4 um near
+(157.6, 99.6) with cluster r8c7 used. It still failed on that database with
+a description that also names the unused spare_r1c1_nand2_0 (still tied and
+open) and with one that leaves out the used spare_r8c7_buf_0 (its input not
+tied, its output driving result_data[27]). On run 21's rebuild of release
+1.1, without a description, it gives the same output as before the change.
+
 In run 21, the clean build of release 1.2's commit, the ECO's sign-off passed
 bench, coverage, mutants, gatesim, rtl and equiv on the patched sources, and
 the shift check (chain 11 with 598 flops) and the capture check (no mismatch)
-passed on its database. The held route's splice script (eco/splice_wires.py),
-which checks each copied wire and the placement, stopped with an error and
-wrote nothing when given a changed-net list with a net that does not exist
-and when given an input database whose placement differs (run 22).
+passed on its database. The held route of run 22 and its splice script were
+taken out of the tree after commit 92875f4.
+
+The strip route of release 1.2.1 stops on a bad input. eco/rule_strips.py
+stopped with "the design has routing obstructions already" on its own output
+given as input, and its marker reading stops on any line of the router's
+report that it cannot parse. In run 23 its strips were checked by the
+router's own check (eco/strip_check.tcl) before the route, and the route is
+accepted only when the router ends with no violation and the spacing check
+(ndr_spacing_eco) passes.
 
 6 Known gaps
 ============
