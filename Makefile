@@ -33,7 +33,7 @@ cases:
 check-cases:
 	rm -rf build/cases-check
 	python3 model/generate_cases.py --out build/cases-check
-	diff -r -x summary.txt tests/cases build/cases-check
+	diff -r -x summary.txt -x markers tests/cases build/cases-check
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function
@@ -55,6 +55,7 @@ eco-test:
 	$(ECO) eco-source
 	$(ECO) eco-model-test
 	$(ECO) eco-check-cases
+	$(ECO) router-check-selftest
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff-function-eco
 
 flow-place:

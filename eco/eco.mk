@@ -44,7 +44,7 @@ eco-model-test:
 eco-check-cases:
 	rm -rf $(PROJECT_ROOT)/build/eco/cases-check
 	cd $(ECO_SOURCE) && python3 model/generate_cases.py --out $(PROJECT_ROOT)/build/eco/cases-check
-	diff -r -x summary.txt $(ECO_SOURCE)/tests/cases $(PROJECT_ROOT)/build/eco/cases-check
+	diff -r -x summary.txt -x markers $(ECO_SOURCE)/tests/cases $(PROJECT_ROOT)/build/eco/cases-check
 
 # ----------------------------------------------------------------------------
 # Synthesis of the patched RTL
@@ -204,6 +204,34 @@ clock-rule-report:
 	openroad -no_init -no_splash -threads 4 -exit -python $(PROJECT_ROOT)/scripts/check_ndr_spacing.py \
 	  $(FROZEN_RESULTS)/6_final.odb --survey > $(FROZEN_REPORTS)/clock_rule.txt; \
 	  status=$$?; cat $(FROZEN_REPORTS)/clock_rule.txt; test $$status -le 1
+
+# The router's own check over the whole die, on the frozen database and on
+# the ECO's, with the clock tree's rules as the databases hold them: the ECO
+# may add no marker (the frozen database's own markers stand as they are).
+ROUTER_CHECK = openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(ECO_DIR)router_check.tcl
+MARKER_CASES = $(PROJECT_ROOT)/tests/cases/markers
+COMPARE_MARKERS = python3 $(PROJECT_ROOT)/scripts/compare_markers.py
+
+.PHONY: router-check-eco router-check-selftest
+router-check-eco:
+	mkdir -p $(METAL_REPORTS) $(METAL_LOGS)
+	ROUTER_CHECK_DB=$(FROZEN_RESULTS)/6_final.odb ROUTER_CHECK_RPT=$(METAL_REPORTS)/router_frozen.rpt \
+	  $(ROUTER_CHECK) > $(METAL_LOGS)/router_frozen.log 2>&1; test $$? -le 1
+	ROUTER_CHECK_DB=$(METAL_DB) ROUTER_CHECK_RPT=$(METAL_REPORTS)/router_eco.rpt \
+	  $(ROUTER_CHECK) > $(METAL_LOGS)/router_eco.log 2>&1; test $$? -le 1
+	set -o pipefail; $(CHECK) router_markers_eco $(COMPARE_MARKERS) \
+	  $(METAL_REPORTS)/router_frozen.rpt $(METAL_REPORTS)/router_eco.rpt \
+	  --log $(METAL_LOGS)/router_frozen.log --log $(METAL_LOGS)/router_eco.log | tee $(METAL_REPORTS)/router_markers.txt
+
+# The comparison on the hand-written cases: same markers pass, an added
+# marker fails (exit 1), an unparsed line or an unfinished log cannot run
+# (exit 2).
+router-check-selftest:
+	$(COMPARE_MARKERS) $(MARKER_CASES)/start.rpt $(MARKER_CASES)/eco_same.rpt --log $(MARKER_CASES)/finished.log
+	$(COMPARE_MARKERS) $(MARKER_CASES)/start.rpt $(MARKER_CASES)/eco_added.rpt --log $(MARKER_CASES)/finished.log; test $$? -eq 1
+	$(COMPARE_MARKERS) $(MARKER_CASES)/start.rpt $(MARKER_CASES)/eco_bad.rpt; test $$? -eq 2
+	$(COMPARE_MARKERS) $(MARKER_CASES)/start.rpt $(MARKER_CASES)/eco_same.rpt --log $(MARKER_CASES)/unfinished.log; test $$? -eq 2
+	@echo "CHECK router_markers_selftest PASS"
 
 # Only the signal layers' metal and vias may differ from release 1.1's GDS
 SIGNAL_LAYERS = M1,M2,M3,M4,M5,M6,M7,V1,V2,V3,V4,V5,V6
