@@ -256,6 +256,10 @@ check_ndr_spacing.py       release 1.2's changed nets, a real miss (11 approache
                            constructed database with one ruled M2 clock wire 0.018 um
                            from a VSS rail and 0.027 um from a signal wire (2
                            approaches, exit 1). With both moved to 0.036 um it passed
+compare_markers.py         the hand-written reports of tests/cases/markers (make
+                           eco-test): one marker added to the ECO's report (exit 1), a
+                           line that is not a marker and a log of eco/router_check.tcl
+                           without its closing line (each exit 2, "cannot run")
 ========================== ================================================================
 
 The fanout, SLVT share, stage balance, floorplan and scan shift scripts also

@@ -117,5 +117,6 @@ and the ASAP7 platform of OpenROAD-flow-scripts.
 | `make signoff-eco` | release 1.2 on the final database of `make final`: patched copy and its synthesis, the metal-only ECO stage, views and read-back, the ECO's sign-off and own checks |
 | `make -f eco/eco.mk base-check` | the rebuilt frozen layout against eco/release_1_1_layout.txt |
 | `make -f eco/eco.mk metal-eco` | the metal-only ECO stage on the frozen final database: edits and global route, rule strips checked by the router, detailed route, strips removed, wire and slack report |
+| `make -f eco/eco.mk router-check-eco` | the router's own check over the whole die of the frozen and the ECO database, with the clock rules on; the ECO may add no marker |
 | `make -f eco/eco.mk clock-rule-report` | release 1.1's clock wires against their own rule's spacing, a report (1,567 approaches, none under the layers' own spacing) |
 | `make cases` | regenerate tests/cases from the model |
