@@ -296,5 +296,8 @@ the top-level testbench in design.json.
      - spacing check of the ECO (ndr_spacing_eco) passing on run 23 with
        the closest approach 0.054 um on M3 and the 274 clock wires equal,
        the wire comparison with no unedited net changed, and the ECO's
-       sign-off routing and drc passing (run 23); the check failed on
-       release 1.2's database (11 pieces, runs 20 and 21)
+       sign-off routing and drc passing (run 23), all repeated by the clean
+       build of release 1.2.1 (run 24), where the router's own check over
+       the whole die with the rules on gave the frozen database's 506
+       markers and no other (compare_markers.py); the spacing check failed
+       on release 1.2's database (11 pieces, runs 20 and 21)

@@ -709,9 +709,9 @@ Release 1.1 is signed off. The sign-off of run 16 passed every check that
 applies to an ASAP7 block, and run 17 repeated it from the release's own
 commit. Release 1.2 passed its own sign-off in one clean build of its commit that
 rebuilt release 1.1 and signed off both (run 21), with two of its own
-checks open (clock rule spacing and spare reach). Release 1.2.1 closes both,
-and its ECO passed sign-off and every own check on a copy of run 21's
-folder (run 23), but the clean build of its commit has not been run. The items below
+checks open (clock rule spacing and spare reach). Release 1.2.1 closes both:
+one clean build of its commit rebuilt release 1.1 and signed off both
+configurations with every own check passing (run 24). The items below
 lie outside the sign-off or rest on estimates, and the chip must allow for
 them.
 

@@ -26,9 +26,9 @@ Release Commit                             Runs       Sign-off
         (runs/signoff.csv) of 34b88e8                 17 and 21)
 1.2     beb44b6                            21         not signed off: SIGNOFF PASS for isiro_vse_eco, two own
                                                       checks open (section 5.4)
-1.2.1   09902e1                            23         not signed off: the ECO's SIGNOFF PASS and every own
-                                                      check on a copy of run 21's folder (run 23), no clean
-                                                      make signoff yet (section 5.6)
+1.2.1   09902e1                            23, 24     signed off: SIGNOFF PASS for both configurations with
+                                                      --record and --release, every own check passed (run
+                                                      24, section 5.6)
 ======= ================================== ========== ========================================================
 
 2 RTL
@@ -325,9 +325,17 @@ faults), and every own check of the ECO passed, with the reach reported as
 22.4 um for NOR2 near (157.6, 99.6) with cluster r8c7 used. signoff/pending
 is empty.
 
-Release 1.2.1 is not yet signed off: one clean ``make signoff`` of its
-commit, with ``SIGNOFF_FLAGS=--record`` and ``--release`` for both
-configurations, has not been run.
+Run 24 is one clean ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` of
+commit 09902e1 from an empty build folder (runs/24_release_1_2_1.rst). It
+rebuilt release 1.1 (final DEF equal to release 1.1's, base check passed,
+SIGNOFF PASS for ``isiro_vse``), repeated run 23's ECO to the same final DEF,
+and gave SIGNOFF PASS for ``isiro_vse_eco`` with ``frozen`` applicable and
+passing, every own check passing and signoff/pending empty. ``--release``
+passed for both configurations on the same build. The masks that differ from
+release 1.1 are M1 to M6 and V1 to V5. The router's own check over the whole
+die, with the clock rules on, gave the same 506 markers on the frozen and the
+ECO database, so the ECO adds none; that check was added after 09902e1 and
+run on run 24's databases. Release 1.2.1 is signed off.
 
 6 Continuous integration
 ========================

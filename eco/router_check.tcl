@@ -30,13 +30,41 @@ foreach net [$block getNets] {
     incr ruled
   }
 }
+# The die is checked in tiles, each 1 um wider on every side, since one
+# check of the whole die grew past the machine's memory. The tiles' reports
+# are joined; a marker that two tiles share comes twice, in the start
+# database's report as in the ECO's.
+set columns 8
+set rows 4
+if {[info exists ::env(ROUTER_CHECK_TILES)] && $::env(ROUTER_CHECK_TILES) ne ""} {
+  lassign [split $::env(ROUTER_CHECK_TILES) x] columns rows
+}
+set die [$block getDieArea]
+set margin [ord::microns_to_dbu 1.0]
 file delete -force $::env(ROUTER_CHECK_RPT)
-if {[catch {drt::check_drc -output_file $::env(ROUTER_CHECK_RPT)} message]} {
-  puts stderr "cannot run: $message"
-  exit 2
+set joined [open $::env(ROUTER_CHECK_RPT) w]
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
+    set x1 [expr {[$die xMin] + [$die dx] * $column / $columns - $margin}]
+    set x2 [expr {[$die xMin] + [$die dx] * ($column + 1) / $columns + $margin}]
+    set y1 [expr {[$die yMin] + [$die dy] * $row / $rows - $margin}]
+    set y2 [expr {[$die yMin] + [$die dy] * ($row + 1) / $rows + $margin}]
+    set tile $::env(ROUTER_CHECK_RPT).tile
+    file delete -force $tile
+    if {[catch {drt::check_drc -box [list $x1 $y1 $x2 $y2] -output_file $tile} message]} {
+      puts stderr "cannot run: $message"
+      exit 2
+    }
+    if {![file exists $tile]} {
+      puts stderr "cannot run: the router wrote no report for tile $column,$row"
+      exit 2
+    }
+    set input [open $tile r]
+    puts -nonewline $joined [read $input]
+    close $input
+    file delete $tile
+    puts "ROUTER_CHECK: tile $column,$row checked"
+  }
 }
-if {![file exists $::env(ROUTER_CHECK_RPT)]} {
-  puts stderr "cannot run: the router wrote no report $::env(ROUTER_CHECK_RPT)"
-  exit 2
-}
-puts "ROUTER_CHECK: whole die of $::env(ROUTER_CHECK_DB) checked with $ruled nets under a non-default rule, markers in $::env(ROUTER_CHECK_RPT)"
+close $joined
+puts "ROUTER_CHECK: whole die of $::env(ROUTER_CHECK_DB) checked in $columns x $rows tiles with $ruled nets under a non-default rule, markers in $::env(ROUTER_CHECK_RPT)"

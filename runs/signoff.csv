@@ -25,7 +25,7 @@ isiro_vse_eco,hold_slack_ns,0.009093
 isiro_vse_eco,max_delays_ns,14.9375
 isiro_vse_eco,period_ns,0.9375
 isiro_vse_eco,power_mw,66.5684
-isiro_vse_eco,setup_slack_ns,0.013128
+isiro_vse_eco,setup_slack_ns,0.013094
 isiro_vse_eco,synth_cells,50060
 isiro_vse_eco,timed_endpoints,41658
 isiro_vse_eco,wire_length_um,376057

@@ -18,58 +18,59 @@ which keep the history of each release, its runs and its known weaknesses.
 ## Targets and results
 
 The targets are the specification's (section 10 and the locked limits), and
-release 1.2 adds the goals of its own sign-off configuration. Release 1.1's
-figures come from run 16. Run 21 rebuilt that layout with run 17's final DEF,
-its sign-off record equals run 16's, and it repeated every figure that it
-prints. Release 1.2's figures are run 21's. Release 1.2.1 changes only the
-ECO's route and the rule for spare reach after an ECO, and run 23 repeated
-release 1.2's figures on a copy of run 21's folder except the two rows it
-names.
+the ECO adds the goals of its own sign-off configuration. Release 1.1's
+figures come from run 16, which runs 17, 21 and 24 repeated from a clean
+build. Release 1.2.1's figures are run 24's, the clean `make signoff` of its
+commit, which repeated run 23's ECO to the same final DEF.
 
-| Target | Limit | Release 1.1 | Release 1.2 | Runs |
+| Target | Limit | Release 1.1 | Release 1.2.1 | Runs |
 |---|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack at least 0 at 937.5 ps (1.067 GHz) | +12.8 ps | +13.1 ps | 16, 21 |
-| Hold at SS and FF, 8 ps uncertainty | slack at least 0 | +9.1 ps at FF, +22.5 ps at SS | +9.1 ps at FF, +22.5 ps at SS | 16, 21 |
-| Scan shift at 100 MHz | slack at least 0 | setup +5,363 ps at SS, hold +9.1 ps at FF | the same | 16, 21 |
-| Port budgets: AXI4 375 ps, pass-through 470 ps, streams 515 ps, ring 1.6 ns | slack at least 0 | passed (sign-off timing) | passed | 16, 21 |
-| Static IR drop, 2 mW per SRAM | at most 3% per rail | 1.82% (12.8 mV) | passed | 16, 21 |
-| Routing layers | M1 to M7 | passed (sign-off routing) | passed, M7 unchanged | 16, 21 |
-| Vector throughput (`bench_vector_cycles`) | at most 4.0 cycles | 3.559 | 3.559 | 21 |
-| Pass-through latency (`bench_passthrough_latency`) | exactly 2 cycles | 2 | 2 | 21 |
-| Score latency (score pipeline bench) | at most 9 cycles | 7 | 7 | 21 |
-| Score stage balance at SS | within 140 ps | 71.4 ps final, 79.3 ps placed | passed | 16, 21 |
-| Datapath flop fanout after placement | at most 32 cell inputs | no flop over 32 | passed | 16, 21 |
-| SLVT share | at most 35% of cells | 14.5% placed, 13.6% final | passed | 16, 21 |
-| Outline | 2:1, die 20,612 to 20,613 um2 | 203.04 x 101.52 um, 20,612.6 um2 | unchanged | 21 |
-| Cells | about 50,000 placed, at most 100,000 | 56,231 placed, 50,096 synthesized | 56,231 placed | 21 |
-| Scan chains | 17, shift and capture through every chain | passed | passed, chain 11 with 598 flops | 16, 21 |
-| Spare cells | each type within 15 um as placed, 1% to 2% of cell area; after an ECO the reach is reported | 87 clusters, 1.57%, at most 14.5 um | 22.4 um (NOR2) near (157.6, 99.6) with cluster r8c7 used, reported | 16, 21, 23 |
-| ECO cells added, removed, moved, resized | 0 | n/a | 0, 0, 0, 0 | 21 |
-| ECO layers | metal and vias, base layers, placement, ports, pins and outline kept | n/a | M1 to M6 and V1 to V5 differ, 28 layers equal | 21 |
-| ECO nets | the changed nets only | n/a | 16 changed (6 new), the other 55,704 unchanged | 21 |
-| Clock rule spacing of the ECO's wires | 0.036 um on M1 to M3, 0.048 um on M4 and M5 | n/a | release 1.2: 0.018 um (M3), 11 pieces under; release 1.2.1: 0.054 um (M3), none under | 21, 23 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack at least 0 at 937.5 ps (1.067 GHz) | +12.8 ps | +13.1 ps | 16, 24 |
+| Hold at SS and FF, 8 ps uncertainty | slack at least 0 | +9.1 ps at FF, +22.5 ps at SS | +9.1 ps at FF, +22.5 ps at SS | 16, 24 |
+| Scan shift at 100 MHz | slack at least 0 | setup +5,363 ps at SS, hold +9.1 ps at FF | the same | 16, 24 |
+| Port budgets: AXI4 375 ps, pass-through 470 ps, streams 515 ps, ring 1.6 ns | slack at least 0 | passed (sign-off timing) | passed | 16, 24 |
+| Static IR drop, 2 mW per SRAM | at most 3% per rail | 1.82% (12.8 mV) | passed | 16, 24 |
+| Routing layers | M1 to M7 | passed (sign-off routing) | passed, M7 unchanged | 16, 24 |
+| Vector throughput (`bench_vector_cycles`) | at most 4.0 cycles | 3.559 | 3.559 | 24 |
+| Pass-through latency (`bench_passthrough_latency`) | exactly 2 cycles | 2 | 2 | 24 |
+| Score latency (score pipeline bench) | at most 9 cycles | 7 | 7 | 24 |
+| Score stage balance at SS | within 140 ps | 71.4 ps final, 79.3 ps placed | passed | 16, 24 |
+| Datapath flop fanout after placement | at most 32 cell inputs | no flop over 32 | passed | 16, 24 |
+| SLVT share | at most 35% of cells | 14.5% placed, 13.6% final | passed | 16, 24 |
+| Outline | 2:1, die 20,612 to 20,613 um2 | 203.04 x 101.52 um, 20,612.6 um2 | unchanged | 24 |
+| Cells | about 50,000 placed, at most 100,000 | 56,231 placed, 50,096 synthesized | 56,231 placed | 24 |
+| Scan chains | 17, shift and capture through every chain | passed | passed, chain 11 with 598 flops | 16, 24 |
+| Spare cells | each type within 15 um as placed, 1% to 2% of cell area; after an ECO the reach is reported | 87 clusters, 1.57%, at most 14.5 um | 22.4 um (NOR2) near (157.6, 99.6) with cluster r8c7 used, reported | 16, 24 |
+| ECO cells added, removed, moved, resized | 0 | n/a | 0, 0, 0, 0 | 24 |
+| ECO layers | metal and vias, base layers, placement, ports, pins and outline kept | n/a | M1 to M6 and V1 to V5 differ, 28 layers equal | 24 |
+| ECO nets | the changed nets only | n/a | 16 changed (6 new), the other 55,704 unchanged | 24 |
+| ECO router markers (whole die, clock rules on) | none added | 506 | 506, the same | 24 |
+| Clock rule spacing of the ECO's wires | 0.036 um on M1 to M3, 0.048 um on M4 and M5 | n/a | 0.054 um (M3), none under (release 1.2: 0.018 um, 11 pieces under) | 21, 24 |
 
 ## Status
 
-Release 1.1 is signed off. Release 1.2 is not signed off, because two of its
-own checks are open, although its sign-off configuration gave SIGNOFF PASS.
-Release 1.2.1 closes both, but it is not signed off until one clean
-`make signoff` of its commit has passed.
+Release 1.2.1 (commit 09902e1) is the current release and is signed off: one
+clean `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` of its commit gave
+SIGNOFF PASS for `isiro_vse` and for `isiro_vse_eco` (with `frozen`
+applicable and passing), every own check passed, signoff/pending is empty,
+and `--release` passed for both on the same build (run 24). Release 1.1 is
+signed off. Release 1.2 is not signed off: two of its own checks were open,
+and release 1.2.1 closes both.
 
 | Release | Commit | Runs | Status |
 |---|---|---|---|
-| 1.1 | f659548, with the sign-off record of 34b88e8 | 17, 21 | signed off: SIGNOFF PASS, every own check passed |
+| 1.1 | f659548, with the sign-off record of 34b88e8 | 17, 21, 24 | signed off: SIGNOFF PASS, every own check passed |
 | 1.2 | beb44b6 | 21 | not signed off: SIGNOFF PASS for isiro_vse_eco with `--record` and `--release`, two own checks open |
-| 1.2.1 | 09902e1 | 23 | not signed off: SIGNOFF PASS for isiro_vse_eco and every own check passed on a copy of run 21's folder; the clean `make signoff` of 09902e1 has not been run |
+| 1.2.1 | 09902e1 | 23, 24 | signed off: SIGNOFF PASS for both configurations with `--record` and `--release`, every own check passed |
 
 Open items:
 
-- Release 1.2.1 needs one clean `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` of commit 09902e1, and `--release` on its build, to be signed off.
-- signoff/pending is empty. Release 1.2's two open checks, `ndr_spacing_eco` (clock rule spacing) and `floorplan_eco` (spare reach), pass on run 23 through the strip route and the decision of specification section 9.5.
+- signoff/pending is empty.
 - Release 1.1's clock wires lie under their own rule's spacing at 1,567 places, mostly beside the rails on M1 and M2 (integration notes section 4.4). Release 1.1 is frozen, so this is stated, not fixed (release notes, known weaknesses).
+- The router's whole-die check of the ECO (`make -f eco/eco.mk router-check-eco`) came after 09902e1 and ran on run 24's databases as a step of its own, not inside `make signoff` (506 markers on both, none added).
 
 The figures in this README come from the runs named in each row, and the
-README itself from the commit after 09902e1.
+README itself from the commit after 09902e1 that records run 24.
 
 ## Building a release
 
@@ -90,8 +91,9 @@ signs it off with signoff/isiro_vse_eco.toml and its own checks. Run 21 took
 
 Release 1.2.1 is built by `make signoff` at commit 09902e1, in the same
 steps as release 1.2, with the strip route in the ECO stage
-(eco/rule_strips.py, eco/strip_check.tcl, eco/metal_route.tcl). Its ECO
-stage took 26 min 49 s at eight threads and up to 21.2 GB in run 23.
+(eco/rule_strips.py, eco/strip_check.tcl, eco/metal_route.tcl). Run 24 took
+5 h 33 min at eight threads and up to 23.2 GB, with other runs sharing the
+machine; its ECO stage alone took 26 min 49 s in run 23.
 
 ## Tools
 
