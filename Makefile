@@ -12,7 +12,7 @@ ECO          := $(MAKE) --no-print-directory -f eco/eco.mk
 SIGNOFF_FLAGS ?=
 RESULTS      := build/flow/results/asap7/isiro_vse/base
 
-.PHONY: all test model-test cases check-cases function reset-x overlap formal flow-place early checks \
+.PHONY: all test model-test cases check-cases function vector-fit reset-x overlap formal flow-place early checks \
         eco-test synth place route final signoff views clean
 
 all: test
@@ -21,7 +21,7 @@ all: test
 # Tests run on every landing
 # ----------------------------------------------------------------------------
 
-test: model-test check-cases function reset-x overlap formal eco-test flow-place early checks
+test: model-test check-cases function vector-fit reset-x overlap formal eco-test flow-place early checks
 
 model-test:
 	python3 -m unittest discover -s model -v
@@ -37,6 +37,10 @@ check-cases:
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function
+
+# The throughput measurement on hop times of 4n and 4.25n plus a constant
+vector-fit:
+	scripts/run_check.sh vector_fit scripts/check_vector_fit.sh
 
 # Four-state run from reset through a first query (Icarus)
 reset-x:

@@ -782,8 +782,12 @@ release 1.2 ECO                        no cell added, removed,  6 spares, 16 net
 ====================================== ======================== ===================== ==========================================
 
 The bench measures ``bench_vector_cycles`` from the ports alone, as the slope
-of hop time against the number of vectors, in hops whose bursts return whole
-and without gaps between beats.
+of hop time against the number of vectors n, with bursts returned whole and
+without gaps between beats. The fit takes the hops whose n requests name the
+first n words of their neighbor list, for every n from 1 to 32 (the case
+throughput holds such hops), so that the returns bound each hop. A hop whose
+last survivor lies late in the list waits on the 32-cycle scan instead, and
+such hops are left out.
 
 11 Repair margins
 =================

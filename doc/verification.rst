@@ -33,8 +33,10 @@ every port and the pass-through latency on every cycle.
 === ================================================ =====================================================
 Run Plusargs (abridged)                              Covers
 === ================================================ =====================================================
-1   test=workload case=workload                      sustained workload with whole bursts, FIGURE
-                                                     vector_cycles and passthrough_latency
+1   test=workload case=workload,throughput           sustained workload with whole bursts, FIGURE
+                                                     vector_cycles over the hops whose requests name
+                                                     the first n words of their list (n = 1 to 32,
+                                                     case throughput), FIGURE passthrough_latency
 2   case=basic,high_ids,id_ties order=shuffle        out-of-order returns, bases above 4 GiB, address wrap,
     slow_ring_ns=100                                 ID ties, a ring clock of 10 MHz during the searches
 3   case=basic,errors order=interleave               beat-interleaved returns against the 3n + 1 bound
@@ -260,6 +262,9 @@ compare_markers.py         the hand-written reports of tests/cases/markers (make
                            eco-test): one marker added to the ECO's report (exit 1), a
                            line that is not a marker and a log of eco/router_check.tcl
                            without its closing line (each exit 2, "cannot run")
+check_vector_fit.sh        hop times of 4.25n + 80 cycles for n = 1 to 32, on which the
+                           bench's vector_cycles measurement gives 4.250 and fails (make
+                           vector-fit, which also needs 4.000 and a pass on 4n + 80)
 ========================== ================================================================
 
 The fanout, SLVT share, stage balance, floorplan and scan shift scripts also

@@ -52,7 +52,7 @@
     ],
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +case=workload +position=2",
+      "+test=workload +case=workload,throughput +position=2",
       "+test=search +case=basic,high_ids,id_ties +order=shuffle +position=5 +seed=2 +slow_ring_ns=100",
       "+test=search +case=basic,errors +order=interleave +position=0 +seed=3",
       "+test=search +case=collisions,ties,saturation +order=shuffle +stall=1 +position=7 +seed=4",

@@ -346,7 +346,7 @@ diff -ruN a/tb/isiro_vse_tb.sv b/tb/isiro_vse_tb.sv
          end
      end
  
-@@ -1232,21 +1363,22 @@
+@@ -1248,21 +1379,22 @@
      // Tests
      // ========================================================================
      string case_names [$];
@@ -375,7 +375,7 @@ diff -ruN a/tb/isiro_vse_tb.sv b/tb/isiro_vse_tb.sv
      endfunction
  
      function automatic void apply_stall(bit enable);
-@@ -1737,6 +1869,211 @@
+@@ -1806,6 +1938,211 @@
          run_queries(0);
      endtask
  
@@ -587,7 +587,7 @@ diff -ruN a/tb/isiro_vse_tb.sv b/tb/isiro_vse_tb.sv
      // ========================================================================
      // Main sequence
      // ========================================================================
-@@ -1752,21 +2089,25 @@
+@@ -1821,22 +2158,26 @@
          random_state = random_state ^ {32'(seed), 32'(seed) * 32'h2545_f491};
          if (random_state == 0)
              random_state = 64'h1;
@@ -604,6 +604,7 @@ diff -ruN a/tb/isiro_vse_tb.sv b/tb/isiro_vse_tb.sv
          initial_reset();
 -        case (test_name)
 -            "workload":   test_workload();
+-            "fit_check":  test_fit_check();
 -            "search":     test_search();
 -            "core_reset": test_core_reset();
 -            "registers":  test_registers();
@@ -613,6 +614,7 @@ diff -ruN a/tb/isiro_vse_tb.sv b/tb/isiro_vse_tb.sv
 +        foreach (test_names[i])
 +            case (test_names[i])
 +                "workload":   test_workload();
++                "fit_check":  test_fit_check();
 +                "search":     test_search();
 +                "core_reset": test_core_reset();
 +                "registers":  test_registers();

@@ -327,6 +327,79 @@ def case_workload():
 
 
 # ----------------------------------------------------------------------------
+# Case: throughput
+# ----------------------------------------------------------------------------
+
+def throughput_ids(rng, count):
+    """Distinct IDs with distinct visited indices, so that no neighbor is
+    dropped as visited."""
+    ids = []
+    indices = set()
+    while len(ids) < count:
+        node_id = spread_id(rng)
+        if model.visited_index(node_id) not in indices:
+            indices.add(model.visited_index(node_id))
+            ids.append(node_id)
+    return ids
+
+
+def case_throughput():
+    case = Case("throughput", 1212, 0x0200_0000, 0x5000_0000)
+    rng = case.random
+    values = [rng.randint(4096, 16383) for _ in range(128)]
+    case.table = random_table(rng, 16384, 65535, 4095)
+
+    # Each query walks a chain whose node k lists n fresh neighbors in words
+    # 0 to n - 1, the next chain node among them, and invalid words after.
+    # Weights are positive, chain codes rise from node to node and stay above
+    # 63, and the other neighbors have codes of 63 or less, so the next chain
+    # node is always the best unexpanded entry. The hop limit stops the search
+    # after hop 33, whose time is not measured.
+    orders = [list(range(1, 33)), list(range(32, 0, -1))]
+    for _ in range(2):
+        order = list(range(1, 33))
+        rng.shuffle(order)
+        orders.append(order)
+    plan = [order + [rng.randint(1, 32)] for order in orders]
+    pool = throughput_ids(rng, sum(sum(sizes) + 2 for sizes in plan))
+    for sizes in plan:
+        chain = [pool.pop() for _ in range(len(sizes) + 1)]
+        codes = [rng.randint(64, 96) for _ in range(128)]
+        for node_id, next_id, size in zip(chain, chain[1:], sizes):
+            others = [pool.pop() for _ in range(size - 1)]
+            neighbors = others[:]
+            neighbors.insert(rng.randrange(size), next_id)
+            words = [valid_word(other) for other in neighbors]
+            words += [invalid_word(rng) for _ in range(32 - size)]
+            case.add_node(node_id, words, codes)
+            for other in others:
+                case.add_node(other, [invalid_word(rng) for _ in range(32)],
+                              [rng.randint(0, 63) for _ in range(128)])
+            rising = [code + rng.randint(0, 1) for code in codes]
+            if rising == codes:
+                rising[rng.randrange(128)] += 1
+            codes = rising
+        case.add_node(chain[-1], [invalid_word(rng) for _ in range(32)], codes)
+        case.queries.append(Query(chain[0], len(sizes), values))
+
+    results = case.evaluate()
+    front = True
+    for hop in all_hops(results):
+        words = case.lists[hop.node_id]
+        size = len(hop.vectors)
+        front = front and hop.dropped_visited == 0 and \
+            all(words[i] >> 31 and words[i] & model.ID_MASK == hop.vectors[i] for i in range(size)) and \
+            not any(words[i] >> 31 for i in range(size, 32))
+    case.claim("every hop requests the first n words of its list, and the other words are invalid", front)
+    case.claim("every search has hops of 1 to 32 vectors before its last hop",
+               all(set(len(hop.vectors) for hop in search.trace.hops[:-1]) == set(range(1, 33))
+                   for search in searches(results)))
+    case.claim("every search stops at its hop limit", all(search.hop_limit for search in searches(results)))
+    case.claim("no AXI error", not any(search.error for search in searches(results)))
+    return case
+
+
+# ----------------------------------------------------------------------------
 # Case: collisions
 # ----------------------------------------------------------------------------
 
@@ -954,7 +1027,7 @@ def check_format(case):
     assert len(case.results) == len(case.queries), case.name
 
 
-CASE_BUILDERS = [case_basic, case_workload, case_collisions, case_ties, case_saturation,
+CASE_BUILDERS = [case_basic, case_workload, case_throughput, case_collisions, case_ties, case_saturation,
                  case_small_beam, case_errors, case_frames, case_table_writes, case_high_ids, case_id_ties]
 
 

@@ -8,7 +8,7 @@ import unittest
 import isiro_vse_model as model
 
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
-CASE_NAMES = ["basic", "workload", "collisions", "ties", "saturation", "small_beam", "errors",
+CASE_NAMES = ["basic", "workload", "throughput", "collisions", "ties", "saturation", "small_beam", "errors",
               "frames", "table_writes", "high_ids", "id_ties"]
 
 ERROR_BEAT = 0x0000000002000000

@@ -573,7 +573,13 @@ module isiro_vse_tb;
     real          hop_vectors [$];
     int           hop_kind [$];
     int           hop_run [$];
+    bit           hop_front [$];
     int           run_number = 0;
+
+    // A hop is in front layout when its k-th vector request names word k of
+    // its list, for every request. Its returns then bound its time.
+    int           list_index = -1;
+    bit           front_layout = 0;
 
     logic         arvalid_previous = 1'b0;
     logic         artaken_previous = 1'b0;
@@ -587,6 +593,10 @@ module isiro_vse_tb;
         list_requests = 0;
         last_list_cycle = -1;
         hop_vector_count = 0;
+    endfunction
+
+    function automatic logic [31:0] list_word(int index, int position);
+        return graph_mem[4 * index + position / 8][32 * (position % 8) +: 32];
     endfunction
 
     function automatic logic [39:0] region_offset(logic [39:0] address, logic [31:0] base);
@@ -677,14 +687,20 @@ module isiro_vse_tb;
                 hop_vectors.push_back(real'(hop_vector_count));
                 hop_kind.push_back(hop_mode);
                 hop_run.push_back(run_number);
+                hop_front.push_back(front_layout);
             end
             last_list_cycle = longint'(cycle);
             hop_vector_count = 0;
             next_vector_id = 0;
+            list_index = found ? index : -1;
+            front_layout = (list_index >= 0);
         end else begin
             if (id != next_vector_id)
                 fail($sformatf("vector request with ID %0d, expected %0d", id, next_vector_id));
             next_vector_id = id + 1;
+            if (front_layout && (hop_vector_count >= 32 || !list_word(list_index, hop_vector_count)[31]
+                                 || list_word(list_index, hop_vector_count)[23:0] != node))
+                front_layout = 0;
             hop_vector_count++;
         end
 
@@ -1263,9 +1279,10 @@ module isiro_vse_tb;
         end
     endfunction
 
-    // Least-squares slope of hop time against vectors per hop
-    function automatic void hop_fit(input int kind, output real slope, output int count, output real worst_over_4n,
-                                    output real best_over_4n);
+    // Least-squares slope of hop time against vectors per hop. With
+    // front_only, only hops in front layout with at least one vector count.
+    function automatic void hop_fit(input int kind, input bit front_only, output real slope, output int count,
+                                    output real worst_over_4n, output real best_over_4n);
         real sx;
         real sy;
         real sxx;
@@ -1279,7 +1296,7 @@ module isiro_vse_tb;
         worst_over_4n = -1.0e9;
         best_over_4n = 1.0e9;
         foreach (hop_time[i]) begin
-            if (hop_kind[i] != kind)
+            if (hop_kind[i] != kind || (front_only && (!hop_front[i] || hop_vectors[i] < 1.0)))
                 continue;
             count++;
             sx += hop_vectors[i];
@@ -1301,6 +1318,39 @@ module isiro_vse_tb;
     // ------------------------------------------------------------------------
     // Sustained workload
     // ------------------------------------------------------------------------
+    // The vector throughput is the slope over the hops in front layout. A hop
+    // whose last request waits on the 32-cycle list scan is bound by the scan,
+    // not by its returns, and would pull the slope below the cost of a vector.
+    function automatic void report_vector_cycles();
+        real slope;
+        real worst;
+        real best;
+        real figure;
+        int count;
+        int missing;
+        bit sizes [1:32];
+        foreach (sizes[n])
+            sizes[n] = 0;
+        foreach (hop_time[i])
+            if (hop_kind[i] == 0 && hop_front[i] && hop_vectors[i] >= 1.0 && hop_vectors[i] <= 32.0)
+                sizes[int'(hop_vectors[i])] = 1;
+        missing = 0;
+        foreach (sizes[n])
+            if (!sizes[n])
+                missing++;
+        hop_fit(0, 1, slope, count, worst, best);
+        $display("front layout: %0d hops, hop time minus 4n from %0.0f to %0.0f cycles", count, best, worst);
+        if (missing != 0 || slope < 0.0) begin
+            fail($sformatf("vector_cycles cannot be computed: %0d sizes from 1 to 32 have no front-layout hop",
+                           missing));
+        end else begin
+            $display("FIGURE vector_cycles %0.3f", slope);
+            figure = real'($rtoi(slope * 1000.0 + 0.5)) / 1000.0;
+            if (figure > 4.0)
+                fail($sformatf("vector_cycles %0.3f, above the 4 cycles of one vector", figure));
+        end
+    endfunction
+
     task automatic test_workload();
         real slope;
         real worst;
@@ -1316,13 +1366,32 @@ module isiro_vse_tb;
             configure_case(1);
             run_queries(0);
         end
-        hop_fit(0, slope, count, worst, best);
-        $display("hops measured %0d, hop time minus 4n from %0.0f to %0.0f cycles", count, best, worst);
-        if (slope < 0.0)
-            fail("vector_cycles cannot be computed from the measured hops");
-        else
-            $display("FIGURE vector_cycles %0.3f", slope);
+        hop_fit(0, 0, slope, count, worst, best);
+        $display("all hops: %0d, hop time minus 4n from %0.0f to %0.0f cycles", count, best, worst);
+        report_vector_cycles();
         $display("FIGURE passthrough_latency %0d", passthrough_latency());
+    endtask
+
+    // The measurement on given hop times, n = 1 to fit_largest in front layout
+    task automatic test_fit_check();
+        real fit_slope;
+        real fit_offset;
+        int fit_largest;
+        fit_slope = 4.0;
+        fit_offset = 80.0;
+        fit_largest = 32;
+        void'($value$plusargs("fit_slope=%f", fit_slope));
+        void'($value$plusargs("fit_offset=%f", fit_offset));
+        void'($value$plusargs("fit_largest=%d", fit_largest));
+        $display("hop times %0.3f n + %0.1f for n = 1 to %0d", fit_slope, fit_offset, fit_largest);
+        for (int n = 1; n <= fit_largest; n++) begin
+            hop_time.push_back(fit_slope * real'(n) + fit_offset);
+            hop_vectors.push_back(real'(n));
+            hop_kind.push_back(0);
+            hop_run.push_back(0);
+            hop_front.push_back(1);
+        end
+        report_vector_cycles();
     endtask
 
     // ------------------------------------------------------------------------
@@ -1406,10 +1475,10 @@ module isiro_vse_tb;
             end
         end
         if (order_name == "interleave") begin
-            hop_fit(0, slope, count, worst, best);
+            hop_fit(0, 0, slope, count, worst, best);
             $display("whole bursts: %0d hops, slope %0.3f, hop time minus 4n from %0.0f to %0.0f", count, slope, best,
                      worst);
-            hop_fit(1, slope, count, worst, best);
+            hop_fit(1, 0, slope, count, worst, best);
             $display("interleaved: %0d hops, slope %0.3f", count, slope);
             if (count == 0)
                 fail("no interleaved hop was measured");
@@ -1761,6 +1830,7 @@ module isiro_vse_tb;
         initial_reset();
         case (test_name)
             "workload":   test_workload();
+            "fit_check":  test_fit_check();
             "search":     test_search();
             "core_reset": test_core_reset();
             "registers":  test_registers();
