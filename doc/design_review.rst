@@ -59,7 +59,8 @@ the top-level testbench in design.json.
        7n+1 cycles and the throughput goal fails.
      - high
      - The memory controller returns whole bursts, and interleaved returns stay
-       a correctness case with the 7n+1 bound (interface 6.3).
+       a correctness case, whose hop takes at most 3n + 1 cycles longer than
+       with whole bursts (interface 6.3).
      - bench run test=workload (FIGURE vector_cycles), bench run with
        interleaved returns
    * - DR-5
@@ -103,7 +104,8 @@ the top-level testbench in design.json.
      - Two-port SRAM clock pins on a shared leaf break the 60 ps clock-slew
        limit.
      - medium
-     - Each SRAM clock pin gets a leaf buffer of its own after the tree.
+     - Each SRAM macro gets a leaf buffer of its own after the tree, which
+       drives both clock pins of a two-port macro.
      - sign-off clock slew on the routed database, 37 ps against 60 ps
        (run 08)
    * - DR-11

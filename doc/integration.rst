@@ -234,8 +234,10 @@ share of the pass-through budget (470 ps).
 synchronized by two flops inside the block in its own domain. The clock must
 run while the reset is asserted, and the reset must be held low for at least
 four cycles of its own clock (3.75 ns for ``rst_n`` and 16 ns for
-``ring_rst_n``). A reset takes effect on the second rising edge after it
-falls, and the logic leaves reset on the second rising edge after it rises.
+``ring_rst_n``). The synchronized reset is asserted from the second rising
+edge after the reset falls, and the flops that it resets take their reset
+values at the third. The logic leaves reset on the second rising edge after
+the reset rises.
 The pass-through stages have no reset and keep running through either reset.
 The path from each reset pin to its first synchronizer stage takes at most
 87.8 ps (``rst_n``) and 95.2 ps (``ring_rst_n``) at SS with 5% OCV in run 12,
@@ -445,14 +447,18 @@ controller must meet these rules:
 
 - Each burst is returned whole, with no beats of another burst between its
   beats (read interleaving depth 1). Interleaved bursts are still handled
-  correctly, but a hop of n vectors then takes up to 7n + 1 cycles instead of
-  about 4n, and the throughput of one vector every 4 cycles is lost.
+  correctly, but a hop of n vectors with beats returned round-robin then takes
+  at most 3n + 1 cycles longer than with whole bursts, and the throughput of
+  one vector every 4 cycles is lost.
 - Only IDs that were requested are returned.
 - ``axi_rlast`` is set on the fourth beat of each burst.
 - ``axi_rready`` is high whenever the core is out of reset, so the controller
   never waits for the engine on the R channel.
 - The controller is reset with the engine, with the engine's ``rst_n`` as its
   ARESETn. No outstanding read may survive a core reset.
+- ``axi_arvalid`` can stay high for up to three ``clk`` edges after ``rst_n``
+  falls. The controller, being in reset, ignores the AR channel then, and
+  ``axi_arvalid`` is low at the first edge after ARESETn rises.
 
 The AR signals that are not ports must be tied at the controller to the
 values below.
@@ -480,8 +486,8 @@ Both streams are 64-bit valid/ready ports on ``clk``. A query frame is 32
 beats with ``query_last`` on the last, and a result stream is 16 beats with
 ``result_last`` on the last. The stream partners must be reset with
 ``rst_n``, because a core reset aborts the query and drops any half frame or
-half result stream. During the reset ``query_ready`` and ``result_valid`` are
-low.
+half result stream. ``query_ready`` is low from the second rising ``clk`` edge
+after ``rst_n`` falls, and ``result_valid`` from the third.
 
 8 Register ring
 ===============
@@ -503,9 +509,11 @@ status 0x00 and its hop count reduced by 8. Packets must be separated by at
 least one idle cycle (``ring_in_valid`` low), because a node starts a frame
 only after an idle cycle.
 
-After a ring reset a node drops incoming bytes until it has seen an idle
-cycle. A packet cut by a reset returns as a short frame and is executed by no
-engine, and the host must send it again. The ring registers return to their
+After a ring reset a node drops incoming bytes until, after it has left
+reset, it has seen one idle cycle. A packet that starts during the reset, or
+after it but before that idle cycle, is dropped whole and does not return to
+the host. A packet cut by a reset returns as a short frame and is executed by
+no engine, and the host must send it again. The ring registers return to their
 reset values, so ``CONTROL.ENABLE`` must be written again before the engine
 accepts a query.
 
@@ -522,7 +530,10 @@ Code   Name         Meaning
 
 A refused write changes nothing and must be sent again. When
 ``STATUS.WRITE_LOST`` is set, a core reset met a pending table write, and the
-host must write that row again.
+host must write that row again. The ring domain learns of a core reset
+through a synchronizer, so a table write executed just after ``rst_n`` falls
+can get OK and then set ``STATUS.WRITE_LOST`` (interface specification,
+section 5.4).
 
 9 Scan
 ======

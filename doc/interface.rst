@@ -37,10 +37,12 @@ ring_rst_n in     ring reset, active low, asynchronous input
 ========== ====== ====================================================================
 
 Each reset passes a two-flop synchronizer in its own domain and then acts as a
-synchronous reset. A reset therefore takes effect on the second rising edge of
-its clock after the reset input falls, and the logic leaves reset on the second
-rising edge after it rises. The clock must run while the reset is asserted. The
-reset must be held low for at least four cycles of its clock.
+synchronous reset. The synchronized reset is therefore asserted from the second
+rising edge of its clock after the reset input falls, and the flops that it
+resets take their reset values at the third (section 7.1). The logic leaves
+reset on the second rising edge after the input rises. The clock must run while
+the reset is asserted. The reset must be held low for at least four cycles of
+its clock.
 
 2.2 AXI4 read master
 --------------------
@@ -293,9 +295,11 @@ bytes is executed by no node. Its hop count is changed as above, and its data
 bytes are replaced when the target's command byte is a read.
 
 After a ring reset, ring_out_valid stays low and the node drops incoming bytes
-until it has seen one cycle with ring_in_valid low. A frame that a reset cuts
-therefore reaches the nodes downstream as a short frame followed by an idle
-cycle, and the next packet is framed correctly.
+until, after it has left reset, it has seen one cycle with ring_in_valid low. A
+packet that starts during the reset, or after it but before that idle cycle, is
+dropped whole and does not return to the host. A frame that a reset cuts
+reaches the nodes downstream as a short frame followed by an idle cycle, and
+the packets after that idle cycle are framed correctly.
 
 A host sends hop count k to reach the engine k places downstream of its ring
 output. A packet that returns to the host with hop 0xFF was executed, and its
@@ -316,9 +320,10 @@ Code   Name         Meaning
 0x04   BAD_ADDRESS  no register at this address, nothing written, read data 0
 ====== ============ ==========================================================================
 
-A refused write changes no register and does not advance TABLE_INDEX. A
-TABLE_INDEX write while a table write is held is refused with BUSY too, so the
-index of a held write never changes under it.
+A refused write changes no register and does not advance TABLE_INDEX.
+REFUSED takes precedence over BUSY. A TABLE_INDEX write while a table write is
+held is refused with BUSY too, so the index of a held write never changes under
+it.
 
 5.4 Register map
 ----------------
@@ -337,40 +342,42 @@ Address Name         Type   Reset      Fields
 0x04    HOP_LIMIT    rw     0x00000040 bits 15:0: most nodes a search expands
 0x05    TABLE_INDEX  rw     0x00000000 bits 6:0: table row of the next TABLE_DATA write
 0x06    TABLE_DATA   rw     0x00000000 a write sends the data to table row TABLE_INDEX
-0x07    STATUS       ro/w1c 0x0000000A see below
+0x07    STATUS       ro/w1c 0x00000000 see below, reset value with CORE_RESET and
+                                       TABLE_PENDING showing the core's state
 ======= ============ ====== ========== =======================================================
 
 A TABLE_DATA write that is accepted (status OK) is posted. It is held in the
-ring domain until the core writes the table row, and TABLE_INDEX then advances
-by one, wrapping from 127 to 0, so the table can be written with one
-TABLE_INDEX write and 128 TABLE_DATA writes. A read of TABLE_DATA returns the
-last value accepted.
+ring domain until the core writes the table row, within 16 ring cycles when no
+query load holds it, and TABLE_INDEX then advances by one, wrapping from 127 to
+0, so the table can be written with one TABLE_INDEX write and 128 TABLE_DATA
+writes. A read of TABLE_DATA returns the last value accepted.
 
 The STATUS register mirrors the core's state. Its fields reach the ring domain
-a few ring cycles after they change in the core.
+within ten ring cycles after they change in the core.
 
 ====== ============== ================================================================
 Bits   Name           Description
 ====== ============== ================================================================
-0      BUSY           a query frame is loading, a search runs or results are streaming
+0      BUSY           a query frame is loading or waits for its search, a search runs
+                      or results are streaming
 1      CORE_RESET     the core domain is in reset
 2      WRITE_LOST     a core reset came while a table write was pending, write 1 to clear
 3      TABLE_PENDING  a table write is held and not yet written by the core
 31:16  QUERY_COUNT    result streams completed since the last core reset, modulo 2^16
 ====== ============== ================================================================
 
-After a ring reset CORE_RESET and TABLE_PENDING are valid from the first ring
-cycle, and BUSY and QUERY_COUNT read 0 until the first mirror update, at most
-eight ring cycles later. TABLE_PENDING stays 1 while the handshake of a table
-write completes, including one posted before a ring reset. While the core is in
-reset BUSY and QUERY_COUNT read 0, and CORE_RESET stays 1 for about one ring
-round trip after the core leaves reset. TABLE_DATA writes are refused for that
-time too.
+After a ring reset BUSY and QUERY_COUNT read 0 until the first mirror update,
+at most eight ring cycles later. TABLE_PENDING stays 1 while the handshake of a
+table write completes, including one posted before a ring reset. While the core
+is in reset BUSY and QUERY_COUNT read 0, and CORE_RESET stays 1 for at most 24
+ring cycles after rst_n rises. TABLE_DATA writes are refused for that time too.
+The ring domain sees a core reset up to four ring cycles after rst_n falls. A
+TABLE_DATA write executed in that time may get OK, and then sets WRITE_LOST.
 
 Note: WRITE_LOST is set when a core reset meets a pending table write. The write
 may or may not have reached the table, so the host must write that row again.
 TABLE_INDEX then still points at that row. A write posted before a ring reset
-never sets WRITE_LOST.
+never sets WRITE_LOST and does not move TABLE_INDEX.
 
 6 Operation
 ===========
@@ -383,9 +390,11 @@ waiting for its search, and the search of the previous query has finished
 scoring (its results may still be streaming). ENABLE is sampled only at the
 first beat, so a frame that has started is always accepted to its end.
 
-At the first beat the core takes a copy of GRAPH_BASE, VECTOR_BASE, ENTRY_ID
-and HOP_LIMIT, which the query then uses to its end. The loader reads one table
-row for each dimension in order and accepts at most one beat every four cycles.
+At the first beat the core requests a copy of GRAPH_BASE, VECTOR_BASE,
+ENTRY_ID and HOP_LIMIT, which the query then uses to its end. The copy is taken
+in the ring domain within six ring cycles after the first beat. The loader
+reads one table row for each dimension in order and accepts at most one beat
+every four cycles.
 
 A frame of exactly 32 beats is a good frame. A frame that ends at a beat other
 than the 32nd is rejected. Beats after the 32nd are accepted and discarded
@@ -438,10 +447,12 @@ were requested and must set axi_rlast on the fourth beat of each burst. A vector
 is scored once its four beats have arrived. With whole bursts back to back
 (read interleaving depth 1) a hop of n vectors takes 4n cycles plus an overhead
 for the neighbor-list read, the scan and the pipeline. The overhead does not
-grow with n, but it depends on the read latency and on the neighbor list: the
-scan spends one cycle on a dropped or empty word and two on a surviving
-neighbor, whose bitmap row is read and then written. With beats interleaved
-round-robin the same hop takes at most 3n + 1 cycles longer.
+grow with n and is at most 2L + 64 cycles, where L is the read latency from a
+request's handshake to its first beat. Within that bound it depends on the read
+latency and on the neighbor list. The scan spends one cycle on a dropped or
+empty word and two on a surviving neighbor, whose bitmap row is read and then
+written. With beats interleaved round-robin the same hop takes at most 3n + 1
+cycles longer.
 
 6.4 Visited bitmap
 ------------------
@@ -489,13 +500,15 @@ accepted.
 A core reset alone aborts the query in progress and returns every core register
 to its reset value. The memory controller and the stream partners must be reset
 with the engine, because no outstanding read, half frame or half result stream
-survives the reset. During the reset query_ready, result_valid, axi_arvalid and
-axi_rready are low. From the end of the reset result_data reads 0 until the
-first beat of the next result stream, except that bit 27 can be set once a
-rejected frame has ended. After the reset both bitmaps are cleared before the
-first search, which takes 256 cycles, and a frame may load meanwhile. The scale
-table keeps its contents. The ring node keeps forwarding, and a TABLE_DATA
-write addressed to the engine while its core is in reset gets status REFUSED.
+survives the reset. query_ready and axi_rready are low from the second rising
+clk edge after rst_n falls, and result_valid and axi_arvalid from the third.
+From the end of the reset result_data reads 0 until the first beat of the next
+result stream, except that bit 27 can be set once a rejected frame has ended.
+After the reset both bitmaps are cleared before the first search, which takes
+256 cycles, and a frame may load meanwhile. The scale table keeps its contents.
+The ring node keeps forwarding, and a TABLE_DATA write addressed to the engine
+while its core is in reset gets status REFUSED once the ring domain has seen
+the reset (section 5.4).
 
 7.2 Ring reset
 --------------
@@ -508,10 +521,9 @@ cycles after ring_rst_n falls may therefore still be accepted, and none is
 accepted after that until ENABLE is written again. At power-up the mask keeps
 query_ready low until the ring registers hold their reset values, whichever
 reset is released first. A query
-already running completes with the configuration it copied at its first beat.
+already running completes with its copy of the configuration (section 6.1).
 The node's packet framing restarts as section 5.2 gives. A table write that was
-posted before the reset is either written to its row with its own data or not
-at all.
+posted before the reset is still written to its row with its own data.
 
 8 Requests that meet
 ====================
@@ -519,25 +531,30 @@ at all.
 The table gives the outcome wherever two requests can meet on one address or
 resource.
 
-=========================================== =================================================================
-Case                                        Outcome
-=========================================== =================================================================
-Table write and a query load                A write that reaches the core after the load's first table read
-                                            is held until its last read. A load sees either the old or the new
-                                            row, never a mixture, and which one is free when the write reaches
-                                            the core with the first beat.
-Second table write while one is held        Refused with BUSY.
-Table write during a core reset             Refused with REFUSED.
-Core reset with a table write pending       WRITE_LOST is set, the row may or may not be written.
-Two IDs on one bitmap row                   The second sees the bit the first set, in one neighbor scan or
-                                            across hops.
-Repeated ID in one neighbor list            The second copy is dropped.
-Neighbor that is an earlier hop's node      Dropped as visited.
-Ring write and a query's first beat         The query sees the register's old or new value, which one is free.
-Configuration write during a query          No effect on the running query, it applies from the next one.
-Ring reset during a query                   The running query completes with its copy of the configuration.
-Ring reset at a query's first beat          The query uses the values from before the reset or the reset
-                                            values, which one is free.
-Result stream and the next frame            The frame loads, and its search waits for the last result beat.
-Neighbor list and vector returns            May interleave in any order.
-=========================================== =================================================================
+=============================================== =================================================================
+Case                                            Outcome
+=============================================== =================================================================
+Table write and a query load                    A load sees the old or the new row of a write that is pending at
+                                                its first beat or accepted up to four ring cycles after it, never
+                                                a mixture. A write accepted later is held until the load's last
+                                                read.
+Second table write while one is held            Refused with BUSY.
+Table write during a core reset                 Refused with REFUSED, except in the first four ring cycles after
+                                                rst_n falls, as for a pending write.
+Core reset with a table write pending           WRITE_LOST is set, the row may or may not be written.
+WRITE_LOST clear and a core reset that sets it  The later one stands. In the same ring cycle the bit is set.
+Two IDs on one bitmap row                       The second sees the bit the first set, in one neighbor scan or
+                                                across hops.
+Repeated ID in one neighbor list                The second copy is dropped.
+Neighbor that is an earlier hop's node          Dropped as visited.
+Ring write and a query's first beat             A write executed more than one ring cycle before the first beat
+                                                is seen. One executed from then until six ring cycles after the
+                                                first beat gives the old or the new value, which one is free.
+Configuration write during a query              No effect on the running query when executed more than six ring
+                                                cycles after its first beat, it applies from the next one.
+Ring reset during a query                       The running query completes with its copy of the configuration.
+Ring reset at a query's first beat              The query uses the values from before the reset or the reset
+                                                values, which one is free.
+Result stream and the next frame                The frame loads, and its search waits for the last result beat.
+Neighbor list and vector returns                May interleave in any order.
+=============================================== =================================================================

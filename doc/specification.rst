@@ -148,11 +148,10 @@ Pass-through out   east       core_clk  288   470 ps           437.5 ps
 ================== ========== ========= ===== ================ ===================
 
 The south edge therefore carries 323 pins, the north edge 191 and each side
-edge 288, which is 1,090 in all. On the 196 um south edge the AXI pins lie
-0.61 um apart on average. The pass-through pins are on M6, and the 288 pins
-of each side edge stand on every second M6 track (128 nm apart), so they take
-36.8 um of the 98 um edge. Every
-input is driven by a ``BUFx4_ASAP7_75t_L`` and every output drives 5 fF.
+edge 288, which is 1,090 in all. On the 203.04 um south edge the AXI pins
+lie 0.63 um apart on average. The pass-through pins are on M6, and the 288
+pins of each side edge stand on every second M6 track (128 nm apart), so they
+take 36.8 um of the 101.52 um edge. Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output drives 5 fF.
 
 4 Units and memories
 ====================
@@ -262,7 +261,8 @@ With whole bursts back to back (read interleaving depth 1), a hop of n vectors
 takes 4n cycles plus a fixed overhead. Returns of different IDs may come in
 any order and are still handled correctly when their beats are interleaved.
 Because a vector is scored only once its four beats have landed, a hop with
-beats returned round-robin takes up to 7n + 1 cycles. An error response
+beats returned round-robin takes at most 3n + 1 cycles longer than with whole
+bursts. An error response
 discards that vector, or leaves that neighbor list empty, and sets the
 query's error flag.
 
@@ -525,8 +525,8 @@ north band            pass-through pins on M6, 288 on each side edge at equal he
 
 Macros are placed by script at positions computed from the outline, with halos
 and channels checked on the congestion map. The bitmap SRAMs and the scale
-SRAM are each 42 um tall, so where they share a column only 14 um of the
-98 um height lies between them.
+SRAM are each 42 um tall, so where they share a column only 15.3 um of the
+99.36 um core height lies between them.
 
 The pass-through takes exactly two stages because the span is too long for one
 cycle. Each pass-through port keeps 437.5 ps inside the block, and stage 1
@@ -545,20 +545,22 @@ joined by M5 straps.
 
 Static IR drop is at most 3% per rail, with 2 mW per SRAM macro assumed
 (14 mW for the seven). It is judged with sources where the chip's M8 straps
-cross the block's M7 straps, assumed every 20 um for each rail. At that pitch
-no point of an M7 strap lies more than 10 um from a source, and each M7 strap
-meets four or five sources per rail over the 98 um height. The chip must meet
-this pitch, and the integration notes state it.
+cross the block's M7 straps, assumed every 20 um for each rail, at y = 5.76 to
+85.76 um for VDD and 15.76 to 95.76 um for VSS. Between its sources no point
+of an M7 strap lies more than 10 um from one, and the strap ends lie 14.7 um
+from the nearest. Each M7 strap meets five sources per rail over the
+101.52 um height. The chip must meet this pitch, and the integration notes
+state it.
 
 9.4 Clock tree
 --------------
 
-The clock tree is built from ``clk``. Each SRAM clock pin gets a leaf buffer
-of its own after the tree, balanced to the register leaves. A leaf of 25 scan
-flops carries about 12 fF of clock pins (0.48 fF each), and a two-port macro
-adds 50 fF. A leaf shared by 25 flops and one macro reaches about 63 ps of
-slew at TT, and a mirrored pair on one leaf about 98 ps, against the 60 ps
-limit.
+The clock tree is built from ``clk``. Each SRAM macro gets a leaf buffer of its
+own after the tree, which drives both clock pins of a two-port macro and is
+balanced to the register leaves. A leaf of 25 scan flops carries about 12 fF of
+clock pins (0.48 fF each), and a two-port macro adds 50 fF. A leaf shared by 25
+flops and one macro reaches about 63 ps of slew at TT, and a mirrored pair on
+one leaf about 98 ps, against the 60 ps limit.
 
 The upper levels of each tree carry a non-default rule. It comes from the
 tree builder's stock setting (``-apply_ndr half``, the default of the
