@@ -126,8 +126,9 @@ check of release 1.1 passed.
 --------------------
 
 Release 1.1's results are listed below against the specification's targets.
-They were measured in run 16. Runs 17 and 21 rebuilt the same layout, and
-their sign-off figures equal run 16's.
+They were measured in run 16, except the vector throughput, which the bench
+of run 25 measures over the hops that their returns bound. Runs 17 and 21
+rebuilt the same layout, and their sign-off figures equal run 16's.
 
 ====================================== ====================== ================================================== =====================
 Target                                 Limit                  Measured                                           Where
@@ -140,8 +141,8 @@ Hold at FF for flat timing             about 6 ps             +9.1 ps after the 
                                        section 11)
 Scan shift timing                      no negative slack      setup +5,363 ps at SS, hold +9.1 ps at FF          run 16 sign-off
 Slew                                   at most 320 ps         307.6 ps (SS), 0 pins over                         run 16 sign-off
-Vector throughput                      at most 4.0 cycles     3.559 (``bench_vector_cycles``)                    bench run
-                                                                                                                 test=workload
+Vector throughput                      at most 4.0 cycles     4.000 (``bench_vector_cycles``, hops bound by      run 25 bench run
+                                                              their returns, specification section 10)           test=workload
 Pass-through latency                   exactly 2              2 (``bench_passthrough_latency``)                  bench run
                                                                                                                  test=workload
 Score latency                          at most 9 cycles       7                                                  score pipeline bench,
@@ -468,3 +469,12 @@ say so.
   obstructions or, where M1 and M2 pin access beside the rails leaves no
   room for it, give the rule its doubled spacing on M3 and above only, and
   will run the survey as a check that must find no approach.
+- Two statements of the documents claim more than the RTL does, as found by
+  reading the RTL and not by a bench run. Integration notes section 8 says that a packet cut by a
+  ring reset is executed by no engine. That holds at the resetting node and
+  after it, but a target before it may already have executed the packet, and
+  a TABLE_DATA write there has then advanced TABLE_INDEX. The configuration
+  copy is taken up to six ring cycles after a query's first beat, and the
+  ring registers that it copies are reset by a ring reset, so a ring reset in
+  that window gives the query the reset values. Interface specification
+  section 8 allows that outcome but gives no window.

@@ -1,6 +1,6 @@
 name,figure,value
 isiro_vse,bench_passthrough_latency,2
-isiro_vse,bench_vector_cycles,3.559
+isiro_vse,bench_vector_cycles,4
 isiro_vse,cell_area_um2,8719.07
 isiro_vse,core_area_um2,19959.4
 isiro_vse,die_area_um2,20612.6
@@ -15,7 +15,7 @@ isiro_vse,synth_cells,50096
 isiro_vse,timed_endpoints,41654
 isiro_vse,wire_length_um,375987
 isiro_vse_eco,bench_passthrough_latency,2
-isiro_vse_eco,bench_vector_cycles,3.559
+isiro_vse_eco,bench_vector_cycles,4
 isiro_vse_eco,cell_area_um2,8719.07
 isiro_vse_eco,core_area_um2,19959.4
 isiro_vse_eco,die_area_um2,20612.6

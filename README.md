@@ -21,7 +21,9 @@ The targets are the specification's (section 10 and the locked limits), and
 the ECO adds the goals of its own sign-off configuration. Release 1.1's
 figures come from run 16, which runs 17, 21 and 24 repeated from a clean
 build. Release 1.2.1's figures are run 24's, the clean `make signoff` of its
-commit, which repeated run 23's ECO to the same final DEF.
+commit, which repeated run 23's ECO to the same final DEF. The vector
+throughput of both comes from run 25, whose bench fits only the hops that
+their returns bound (specification section 10).
 
 | Target | Limit | Release 1.1 | Release 1.2.1 | Runs |
 |---|---|---|---|---|
@@ -31,8 +33,8 @@ commit, which repeated run 23's ECO to the same final DEF.
 | Port budgets: AXI4 375 ps, pass-through 470 ps, streams 515 ps, ring 1.6 ns | slack at least 0 | passed (sign-off timing) | passed | 16, 24 |
 | Static IR drop, 2 mW per SRAM | at most 3% per rail | 1.82% (12.8 mV) | passed | 16, 24 |
 | Routing layers | M1 to M7 | passed (sign-off routing) | passed, M7 unchanged | 16, 24 |
-| Vector throughput (`bench_vector_cycles`) | at most 4.0 cycles | 3.559 | 3.559 | 24 |
-| Pass-through latency (`bench_passthrough_latency`) | exactly 2 cycles | 2 | 2 | 24 |
+| Vector throughput (`bench_vector_cycles`) | at most 4.0 cycles | 4.000 | 4.000 | 25 |
+| Pass-through latency (`bench_passthrough_latency`) | exactly 2 cycles | 2 | 2 | 24, 25 |
 | Score latency (score pipeline bench) | at most 9 cycles | 7 | 7 | 24 |
 | Score stage balance at SS | within 140 ps | 71.4 ps final, 79.3 ps placed | passed | 16, 24 |
 | Datapath flop fanout after placement | at most 32 cell inputs | no flop over 32 | passed | 16, 24 |
@@ -69,8 +71,10 @@ Open items:
 - Release 1.1's clock wires lie under their own rule's spacing at 1,567 places, mostly beside the rails on M1 and M2 (integration notes section 4.4). Release 1.1 is frozen, so this is stated, not fixed (release notes, known weaknesses).
 - The router's whole-die check of the ECO (`make -f eco/eco.mk router-check-eco`) came after 09902e1 and ran on run 24's databases as a step of its own, not inside `make signoff` (506 markers on both, none added).
 
-The figures in this README come from the runs named in each row, and the
-README itself from the commit after 09902e1 that records run 24.
+The figures in this README come from the runs named in each row. The vector
+throughput of run 25 was measured on commit 8fc4d54, which changes the
+bench, its cases and the documents only, and the README itself comes from
+the commit after it that records run 25.
 
 ## Building a release
 
@@ -108,7 +112,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command that CI runs: model unit tests, cases against their generator, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset run, the overlap check, the mutant proofs, `make eco-test`, the flow through detailed placement, `signoff run --early` on the placed database, and the own checks (fanout, SLVT, stage balance, floorplan and spares, supply, scan shift) against signoff/pending |
+| `make test` | the test command that CI runs: model unit tests, cases against their generator, `signoff run --only lock,design,bench,coverage,mutants`, the throughput measurement on given hop times (`make vector-fit`), the four-state reset run, the overlap check, the mutant proofs, `make eco-test`, the flow through detailed placement, `signoff run --early` on the placed database, and the own checks (fanout, SLVT, stage balance, floorplan and spares, supply, scan shift) against signoff/pending |
 | `make synth`, `make place`, `make route` | the flow stages, each from the one before |
 | `make final` | the flow to GDS, ending with the routed-database ECO stage, which repairs hold at FF and pins over a limit, or passes the stock files through |
 | `make formal` | the proofs that the four surviving mutants change no port behaviour (about 5 minutes) |
