@@ -342,10 +342,10 @@ run on run 24's databases. Release 1.2.1 is signed off.
 ========================
 
 CI (``.ci/run``, which runs ``make test``, and with it ``make eco-test``)
-passed on commit 92875f4 from a clean clone with an empty HOME in 31.1
-minutes (20 passed, 0 failed), while run 21 shared the machine. The two
-commits after it that record runs 21 and 22 (d5718ce and 0741067) change
-documents, run records and signoff/pending only.
+passed on commit 8fc4d54 from a clean clone with an empty HOME in 37.6
+minutes (22 passed, 0 failed), while run 25's ``make signoff`` shared the
+machine. The commits after it change documents, run records and
+runs/signoff.csv only.
 
 7 Build times
 =============

@@ -73,3 +73,18 @@ With the bound check taken out of a copy of the bench, the script gave
 The CI dry run of 8fc4d54 from a clean clone with an empty HOME gave
 ``ci: 22 passed, 0 failed`` in 37.6 min, while the make run below shared the
 machine.
+
+Not done
+========
+
+``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` of commit 8fc4d54 was
+started from a fresh clone with an empty build folder and an empty HOME. Its
+detailed router repeated the passes of runs 16 to 24 (17,967, 2,372, 1,662,
+142, 80, 18 and 18 violations) but took about 28 min for each late pass, and
+the run had not reached sign-off when the records above were committed. So
+the whole sign-off with the changed bench has not run: the bench on the
+synthesized and final netlists (``gatesim``), the power check on the new
+workload, which also runs case throughput, and the record check of the other
+figures. runs/signoff.csv keeps run 24's power figures (66.57 mW for
+``isiro_vse`` and 66.57 mW for ``isiro_vse_eco``) beside run 25's bench
+figures.

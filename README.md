@@ -59,6 +59,14 @@ and `--release` passed for both on the same build (run 24). Release 1.1 is
 signed off. Release 1.2 is not signed off: two of its own checks were open,
 and release 1.2.1 closes both.
 
+Commit 8fc4d54 changes how the bench measures the vector throughput
+(specification section 10) and the documents, and no RTL, constraint, flow or
+view. Its bench passed in both configurations, and its coverage and mutant
+checks in the base configuration (run 25), with the figure 4.000. A whole
+sign-off of a commit with the changed bench has not finished yet, so its
+gate-level runs and the power check on the changed workload are not yet run
+(see the open items).
+
 | Release | Commit | Runs | Status |
 |---|---|---|---|
 | 1.1 | f659548, with the sign-off record of 34b88e8 | 17, 21, 24 | signed off: SIGNOFF PASS, every own check passed |
@@ -69,6 +77,7 @@ Open items:
 
 - signoff/pending is empty.
 - Release 1.1's clock wires lie under their own rule's spacing at 1,567 places, mostly beside the rails on M1 and M2 (integration notes section 4.4). Release 1.1 is frozen, so this is stated, not fixed (release notes, known weaknesses).
+- The whole sign-off with the changed bench. The workload run now also runs the case throughput, which changes the activity that the power check takes, and the gate-level runs of the bench have not run on the netlists with it. runs/signoff.csv holds run 24's power figures (66.57 mW), and its bench figures are run 25's. Run 25's `make signoff` of 8fc4d54 had not finished when this commit was made (runs/25_vector_throughput.rst).
 - The router's whole-die check of the ECO (`make -f eco/eco.mk router-check-eco`) came after 09902e1 and ran on run 24's databases as a step of its own, not inside `make signoff` (506 markers on both, none added).
 
 The figures in this README come from the runs named in each row. The vector
