@@ -80,8 +80,10 @@ Not done
 ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` of commit 8fc4d54 was
 started from a fresh clone with an empty build folder and an empty HOME. Its
 detailed router repeated the passes of runs 16 to 24 (17,967, 2,372, 1,662,
-142, 80, 18 and 18 violations) but took about 28 min for each late pass, and
-the run had not reached sign-off when the records above were committed. So
+142, 80, 18, 18 and 0 violations), but took 3 h 38 min (13,059 s, up to
+22.7 GB) with about 28 min for each late pass, and the run was in the flow's
+final report stage, short of the views and sign-off, when the records above
+were committed. So
 the whole sign-off with the changed bench has not run: the bench on the
 synthesized and final netlists (``gatesim``), the power check on the new
 workload, which also runs case throughput, and the record check of the other
