@@ -512,10 +512,13 @@ only after an idle cycle.
 After a ring reset a node drops incoming bytes until, after it has left
 reset, it has seen one idle cycle. A packet that starts during the reset, or
 after it but before that idle cycle, is dropped whole and does not return to
-the host. A packet cut by a reset returns as a short frame and is executed by
-no engine, and the host must send it again. The ring registers return to their
-reset values, so ``CONTROL.ENABLE`` must be written again before the engine
-accepts a query.
+the host. A packet cut by a reset returns as a short frame. No engine at or
+after the resetting node has executed it, but a target before that node may
+have, since a node executes a packet at its seventh byte and forwards it. The
+host therefore reads back what the packet changes (``TABLE_INDEX`` for a
+``TABLE_DATA`` write) before it sends the packet again. The ring registers
+return to their reset values, so ``CONTROL.ENABLE`` must be written again
+before the engine accepts a query.
 
 The target engine writes one of the status codes below.
 
@@ -531,9 +534,9 @@ Code   Name         Meaning
 A refused write changes nothing and must be sent again. When
 ``STATUS.WRITE_LOST`` is set, a core reset met a pending table write, and the
 host must write that row again. The ring domain learns of a core reset
-through a synchronizer, so a table write executed just after ``rst_n`` falls
-can get OK and then set ``STATUS.WRITE_LOST`` (interface specification,
-section 5.4).
+through a synchronizer, so a table write executed up to six ring cycles after
+``rst_n`` falls can get OK and then set ``STATUS.WRITE_LOST`` (interface
+specification, section 5.4).
 
 9 Scan
 ======

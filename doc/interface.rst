@@ -371,7 +371,7 @@ at most eight ring cycles later. TABLE_PENDING stays 1 while the handshake of a
 table write completes, including one posted before a ring reset. While the core
 is in reset BUSY and QUERY_COUNT read 0, and CORE_RESET stays 1 for at most 24
 ring cycles after rst_n rises. TABLE_DATA writes are refused for that time too.
-The ring domain sees a core reset up to four ring cycles after rst_n falls. A
+The ring domain sees a core reset up to six ring cycles after rst_n falls. A
 TABLE_DATA write executed in that time may get OK, and then sets WRITE_LOST.
 
 Note: WRITE_LOST is set when a core reset meets a pending table write. The write
@@ -531,30 +531,30 @@ posted before the reset is still written to its row with its own data.
 The table gives the outcome wherever two requests can meet on one address or
 resource.
 
-=============================================== =================================================================
-Case                                            Outcome
-=============================================== =================================================================
-Table write and a query load                    A load sees the old or the new row of a write that is pending at
-                                                its first beat or accepted up to four ring cycles after it, never
-                                                a mixture. A write accepted later is held until the load's last
-                                                read.
-Second table write while one is held            Refused with BUSY.
-Table write during a core reset                 Refused with REFUSED, except in the first four ring cycles after
-                                                rst_n falls, as for a pending write.
-Core reset with a table write pending           WRITE_LOST is set, the row may or may not be written.
-WRITE_LOST clear and a core reset that sets it  The later one stands. In the same ring cycle the bit is set.
-Two IDs on one bitmap row                       The second sees the bit the first set, in one neighbor scan or
-                                                across hops.
-Repeated ID in one neighbor list                The second copy is dropped.
-Neighbor that is an earlier hop's node          Dropped as visited.
-Ring write and a query's first beat             A write executed more than one ring cycle before the first beat
-                                                is seen. One executed from then until six ring cycles after the
-                                                first beat gives the old or the new value, which one is free.
-Configuration write during a query              No effect on the running query when executed more than six ring
-                                                cycles after its first beat, it applies from the next one.
-Ring reset during a query                       The running query completes with its copy of the configuration.
-Ring reset at a query's first beat              The query uses the values from before the reset or the reset
-                                                values, which one is free.
-Result stream and the next frame                The frame loads, and its search waits for the last result beat.
-Neighbor list and vector returns                May interleave in any order.
-=============================================== =================================================================
+===================================================================== =================================================================
+Case                                                                  Outcome
+===================================================================== =================================================================
+Table write and a query load                                          A load sees the old or the new row of a write that is pending at
+                                                                      its first beat or accepted up to four ring cycles after it, never
+                                                                      a mixture. A write accepted later is held until the load's last
+                                                                      read.
+Second table write while one is held                                  Refused with BUSY.
+Table write during a core reset                                       Refused with REFUSED, except in the first six ring cycles after
+                                                                      rst_n falls, as for a pending write.
+Core reset with a table write pending                                 WRITE_LOST is set, the row may or may not be written.
+WRITE_LOST clear and a core reset that sets it                        The later one stands. In the same ring cycle the bit is set.
+Two IDs on one bitmap row                                             The second sees the bit the first set, in one neighbor scan or
+                                                                      across hops.
+Repeated ID in one neighbor list                                      The second copy is dropped.
+Neighbor that is an earlier hop's node                                Dropped as visited.
+Ring write and a query's first beat                                   A write executed more than one ring cycle before the first beat
+                                                                      is seen. One executed from then until six ring cycles after the
+                                                                      first beat gives the old or the new value, which one is free.
+Configuration write during a query                                    No effect on the running query when executed more than six ring
+                                                                      cycles after its first beat, it applies from the next one.
+Ring reset during a query                                             The running query completes with its copy of the configuration.
+Ring reset at a query's first beat or up to six ring cycles after it  The query uses the values from before the reset or the reset
+                                                                      values, which one is free.
+Result stream and the next frame                                      The frame loads, and its search waits for the last result beat.
+Neighbor list and vector returns                                      May interleave in any order.
+===================================================================== =================================================================

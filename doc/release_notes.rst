@@ -469,12 +469,3 @@ say so.
   obstructions or, where M1 and M2 pin access beside the rails leaves no
   room for it, give the rule its doubled spacing on M3 and above only, and
   will run the survey as a check that must find no approach.
-- Two statements of the documents claim more than the RTL does, as found by
-  reading the RTL and not by a bench run. Integration notes section 8 says that a packet cut by a
-  ring reset is executed by no engine. That holds at the resetting node and
-  after it, but a target before it may already have executed the packet, and
-  a TABLE_DATA write there has then advanced TABLE_INDEX. The configuration
-  copy is taken up to six ring cycles after a query's first beat, and the
-  ring registers that it copies are reset by a ring reset, so a ring reset in
-  that window gives the query the reset values. Interface specification
-  section 8 allows that outcome but gives no window.
