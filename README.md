@@ -81,11 +81,11 @@ Open items:
 - The router's whole-die check of the ECO (`make -f eco/eco.mk router-check-eco`) came after 09902e1 and ran on run 24's databases as a step of its own, not inside `make signoff` (506 markers on both, none added).
 
 The figures in this README come from the runs named in each row. The vector
-throughput of run 25 was measured on commit 8fc4d54, which changes the
-bench, its cases and the documents only, and the README itself comes from
-the commits after it that record run 25. Later commits change the interface specification (sections 5.4 and 8), the integration notes (section
-8), the release notes' known weaknesses and this README only, and no figure
-comes from them.
+throughput of run 25 was measured on commit 8fc4d54, which changes the bench,
+its cases and the documents only, and the README itself comes from the commits
+after it that record run 25. Later commits change the interface specification
+(sections 5.4 and 8), the integration notes (section 8), the release notes'
+known weaknesses and this README only, and no figure comes from them.
 
 ## Building a release
 
