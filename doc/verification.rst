@@ -380,6 +380,16 @@ closed.
 - A ring write racing a query's first beat, and a table write that reaches the
   core with the first beat, are not exercised (their outcome is free by the
   specification).
+- A second core reset soon after a first, with a TABLE_DATA write in the
+  ring cycles after the second fall, is not exercised. The bench's core
+  resets are single, so no test of the project checks the six ring cycles
+  that interface specification section 5.4 gives for a core reset to be seen
+  by the ring domain; that figure rests on the report and echo handshake of
+  the ring node and on a measurement not kept in the project.
+- The ring reset test cuts packets whose target is the engine under test or
+  a node downstream of it, never a target upstream of the resetting engine,
+  so a cut packet that such a target has already executed (integration
+  notes, section 8) is not exercised.
 - STATUS.BUSY is checked only during a search, and QUERY_COUNT is not run to
   its wrap at 2^16.
 - The mutant on snapshot_done is caught only with the ring clock slowed to
