@@ -85,7 +85,8 @@ throughput of run 25 was measured on commit 8fc4d54, which changes the bench,
 its cases and the documents only, and the README itself comes from the commits
 after it that record run 25. Later commits change the interface specification
 (sections 5.4 and 8), the integration notes (section 8), the release notes'
-known weaknesses and this README only, and no figure comes from them.
+known weaknesses, the verification record's known gaps and this README only,
+and no figure comes from them.
 
 ## Building a release
 
